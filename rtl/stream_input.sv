@@ -112,14 +112,14 @@ module stream_input
     beat_stage2 <= beat_stage1;
   end
 
-  // Write pointer, slot clocks and beat valid bits, shared by all entries
+  // Write pointer, slot enables and beat valid bits, shared by all entries
   localparam int LINE_LENGTH = 8;
 
   logic line_clear;
   logic [2:0] write_slot;
   logic [LINE_LENGTH-1:0] slot_valid;
-  logic [LINE_LENGTH-1:0] slot_clk;
-  logic entry_clk;
+  logic [LINE_LENGTH-1:0] slot_enable;
+  logic entry_enable;
 
   assign line_clear = entry_clear || !rst_n;
 
@@ -133,27 +133,37 @@ module stream_input
     end
   end
 
-  for (genvar slot = 0; slot < LINE_LENGTH; slot++) begin : g_slot_gate
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(entry_shift && write_slot == 3'(slot)),
-      .test_enable(scan_en),
-      .gated_clk(slot_clk[slot])
-    );
+  for (genvar slot = 0; slot < LINE_LENGTH; slot++) begin : g_slot_enable
+    assign slot_enable[slot] = entry_shift && write_slot == 3'(slot);
   end
 
-  clock_gate u_entry_gate (
-    .clk(clk),
-    .enable(entry_shift || line_clear),
-    .test_enable(scan_en),
-    .gated_clk(entry_clk)
-  );
+  assign entry_enable = entry_shift || line_clear;
 
-  // Entry delay lines, each fed with its own lane
+  // Entry delay lines, each fed with its own lane. Every line has its own
+  // clock gates, so that each gate drives 16 or 17 neighbouring registers
+  // and not one register in every line across the strip.
   for (genvar entry = 0; entry < ENTRY_COUNT; entry++) begin : g_entry
     logic [DATA_WIDTH-1:0] lane_data;
+    logic [LINE_LENGTH-1:0] slot_clk;
+    logic entry_clk;
 
     assign lane_data = beat_stage2[DATA_WIDTH*lane_map[entry][2:0]+:DATA_WIDTH];
+
+    for (genvar slot = 0; slot < LINE_LENGTH; slot++) begin : g_slot_gate
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(slot_enable[slot]),
+        .test_enable(scan_en),
+        .gated_clk(slot_clk[slot])
+      );
+    end
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_enable),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
 
     entry_delay_line #(
       .LENGTH(LINE_LENGTH)
