@@ -13,22 +13,26 @@
 # corners together allow. The tree builder stops with CTS-0114 on generated
 # clocks at the muxes, so none are created.
 #
-# The tree builder also leaves the registers behind clock gates early: it
-# takes each gate for a macro and balances the gates against the ungated
-# registers, not the gated registers (160 ps at the fast corner). Each gate's
-# clock input is padded until its registers meet the ungated ones.
+# The tree builder balances the strip's clock gates against its ungated
+# registers, not the registers behind the gates, and its insertion-delay
+# model padded whole branches by up to 14 buffers, so it runs without that
+# model and the strip is balanced by pads afterwards, from the root down to
+# every leaf. At global route the trunks are trimmed once more on the
+# router's wires.
 #
 #   array_clock_detach     before clock_tree_synthesis
-#   array_clock_gates      after it, ahead of the trunks
+#   array_clock_balance    after it, ahead of the trunks
 #   array_clock_trunks     then, ahead of timing repair
 #   array_clock_trace PIN  the stages from a mux to PIN, with their arrivals
 #   array_clock_skew       core-clock skew over the strip and the tiles' registers
+#   array_clock_retrim     before the flow's global route
 
 uplevel #0 [list source $::env(ARRAY_OUTLINE_TCL)]
 set ::array_root_cell BUFx16f_ASAP7_75t_L
 set ::array_trunk_cell BUFx12_ASAP7_75t_L
 set ::array_pad_cell BUFx4_ASAP7_75t_L
 set ::array_clock_tolerance 8.0
+set ::array_pad_step 24.0
 
 proc array_dbu {} { return [[ord::get_db_block] getDbUnitsPerMicron] }
 proc array_root {mux} { return "clock_root_[string map {/ _} $mux]" }
@@ -171,92 +175,210 @@ proc array_mean_arrival {pins corner} {
     return [expr {$sum / [llength $pins]}]
 }
 
-proc array_clock_gates {} {
+# Mean clock arrival over the strip's registers. The timer's own mean takes
+# the tiles' clock pins for registers, without their insertion delay.
+proc array_strip_mean {corner} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [regexp {^ICG} [$master getName]]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] ne "NULL"} { lappend pins [$clock getName] }
+    }
+    return [array_mean_arrival $pins $corner]
+}
+
+# Register clock pins anywhere below a clock net, through buffers,
+# inverters and clock gates
+proc array_registers_below {net} {
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[regexp {^ICG} [$master getName]]} {
+            set out [$inst findITerm GCLK]
+        } elseif {[$master isSequential]} {
+            lappend sinks [$term getName]
+            continue
+        } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+            set out [$inst findITerm Y]
+        } else {
+            continue
+        }
+        if {[$out getNet] ne "NULL"} { lappend sinks {*}[array_registers_below [$out getNet]] }
+    }
+    return $sinks
+}
+
+# The pin before which a cell's pad goes: a gate's clock or a buffer's input
+proc array_pad_pin {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} { return [$inst getName]/CLK }
+    if {[regexp {^(BUF|INV|CKINV)} $master]} { return [$inst getName]/A }
+    return ""
+}
+
+proc array_pad_before {inst count} {
+    set pin [array_pad_pin $inst]
+    lassign [array_location $inst] x y
+    set base [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    for {set index 0} {$index < $count} {incr index} {
+        incr ::array_strip_pad_count
+        array_buffer_before $pin $::array_pad_cell $x $y ${base}_strip_pad$::array_strip_pad_count
+    }
+}
+
+# Leaves of the strip's tree: each cell that drives register clock pins, with
+# those pins
+proc array_strip_leaves {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [regexp {^ICG} [$master getName]]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        set driver [array_driver [$clock getNet]]
+        if {$driver eq "NULL"} continue
+        dict lappend leaves [[$driver getInst] getName] [$clock getName]
+    }
+    return $leaves
+}
+
+proc array_leaf_means {leaves corner} {
+    set means {}
+    dict for {leaf pins} $leaves { dict set means $leaf [array_mean_arrival $pins $corner] }
+    return $means
+}
+
+# Pads before each node, so that the latest leaf below it meets the target.
+# A node is a cell whose pad pin is known, with the leaves below it.
+proc array_pad_nodes {nodes target} {
+    set block [ord::get_db_block]
+    set means [array_leaf_means [array_strip_leaves] slow]
+    set padded 0
+    dict for {node below} $nodes {
+        set latest -1e30
+        foreach leaf $below {
+            if {[dict exists $means $leaf]} { set latest [expr {max($latest, [dict get $means $leaf])}] }
+        }
+        set count [expr {int(($target - $latest) / $::array_pad_step)}]
+        if {$count <= 0} continue
+        array_pad_before [$block findInst $node] $count
+        incr padded $count
+    }
+    estimate_parasitics -placement
+    return $padded
+}
+
+# Leaves below a net: the leaf cells that its registers hang on
+proc array_leaves_below {net owner} {
+    set found {}
+    foreach pin [array_registers_below $net] {
+        if {[dict exists $owner $pin]} { dict set found [dict get $owner $pin] 1 }
+    }
+    return [dict keys $found]
+}
+
+# The strip's tree is balanced by pads, from the root down, level by level:
+# each cell of a level gets pads until the latest leaf below it meets the
+# latest leaf of the strip, so that shared branches take the common delay
+# once. The tree builder runs without its insertion-delay model, which
+# padded whole branches by up to 14 buffers for gates whose registers sat
+# across the strip.
+proc array_clock_balance {} {
     uplevel #0 source /opt/signoff/sdc.tcl
     set ::clock_tree_built 1
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set block [ord::get_db_block]
+    set ::array_strip_pad_count 0
 
-    # Registers of each gate, and the ungated ones
-    set gates {}
-    set gated {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net eq "NULL"} continue
-        set sinks [array_sinks $net]
-        if {![llength $sinks]} continue
-        dict set gates [$inst getName] $sinks
-        foreach sink $sinks { dict set gated $sink 1 }
+    set leaves [array_strip_leaves]
+    set owner {}
+    dict for {leaf pins} $leaves {
+        foreach pin $pins { dict set owner $pin $leaf }
     }
-    set free {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isSequential] || [$master isBlock] || [regexp {^ICG} [$master getName]]} continue
-        set clock [$inst findITerm CLK]
-        if {$clock ne "NULL" && ![dict exists $gated [$clock getName]]} { lappend free [$clock getName] }
-    }
-    set target [array_mean_arrival $free slow]
-    puts [format "clock: %d gates, ungated registers at %.1f ps mean at slow" [dict size $gates] $target]
+    set means [array_leaf_means $leaves slow]
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    puts [format "clock: %d leaves, %d registers; leaf means %.1f to %.1f ps at slow" [dict size $leaves] \
+        [dict size $owner] [tcl::mathfunc::min {*}[dict values $means]] $target]
 
-    # Pads go before every gate whose registers are early, one a round, and a
-    # gate takes another only while it is early by more than half of what its
-    # last pad moved it. Sizing by a fixed pad delay overshot by up to 85 ps,
-    # because a pad's delay depends on the gate's load and wire.
-    set step {}
-    set pads {}
-    dict for {gate sinks} $gates {
-        dict set step $gate 20.0
-        dict set pads $gate 0
+    set frontier {}
+    foreach mux [lsort -unique [dict values $::array_tile_muxes]] {
+        set root [array_root_of $mux]
+        if {$root ne "NULL"} { lappend frontier [[$root findITerm Y] getNet] }
     }
-    set inserted 0
-    for {set round 0} {$round < 24} {incr round} {
-        set target [array_mean_arrival $free slow]
-        set before {}
-        dict for {gate sinks} $gates {
-            set early [expr {$target - [array_mean_arrival $sinks slow]}]
-            if {$early < max($::array_clock_tolerance, [dict get $step $gate] / 2.0)} continue
-            dict set before $gate $early
-            dict incr pads $gate
-            lassign [array_location [$block findInst $gate]] x y
-            array_buffer_before $gate/CLK $::array_pad_cell $x $y [regsub -all {[^A-Za-z0-9]+} $gate _]_gate_pad[dict get $pads $gate]
-            incr inserted
+    for {set level 0} {$level < 16 && [llength $frontier]} {incr level} {
+        set nodes {}
+        set next {}
+        foreach net $frontier {
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} continue
+                set inst [$term getInst]
+                if {[array_pad_pin $inst] eq "" || [string match *_trunk_* [$inst getName]]} continue
+                set out [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+                if {[$out getNet] eq "NULL"} continue
+                set below [array_leaves_below [$out getNet] $owner]
+                if {![llength $below]} continue
+                dict set nodes [$inst getName] $below
+                lappend next [$out getNet]
+            }
         }
-        if {![dict size $before]} break
-        estimate_parasitics -placement
-        set target [array_mean_arrival $free slow]
-        dict for {gate early} $before {
-            set moved [expr {$early - ($target - [array_mean_arrival [dict get $gates $gate] slow])}]
-            if {$moved > 2.0} { dict set step $gate $moved }
+        if {![dict size $nodes]} break
+        puts "clock: level $level, [array_pad_nodes $nodes $target] pads before [dict size $nodes] cells"
+        set frontier $next
+    }
+
+    # Leaves again, since a pad's delay depends on its wire and load. A leaf
+    # that also drives other clock cells cannot be padded without delaying
+    # them, so its registers first move onto a pad of their own.
+    for {set round 0} {$round < 4} {incr round} {
+        set leaves [array_strip_leaves]
+        set means [array_leaf_means $leaves slow]
+        set split 0
+        set removed 0
+        set nodes {}
+        dict for {leaf pins} $leaves {
+            set inst [$block findInst $leaf]
+            if {[array_pad_pin $inst] eq ""} continue
+            set out [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+            if {[llength [[$out getNet] getITerms]] - 1 > [llength $pins]} {
+                if {$target - [dict get $means $leaf] < $::array_pad_step * 0.7} continue
+                set first [lindex $pins 0]
+                lassign [array_location [$block findInst [string range $first 0 [string last / $first]-1]]] x y
+                incr ::array_strip_pad_count
+                set loads {}
+                foreach pin $pins { lappend loads {*}[get_pins $pin] }
+                insert_buffer -buffer_cell $::array_pad_cell -load_pins $loads -location [array_row_near $x $y] \
+                    -buffer_name [regsub -all {[^A-Za-z0-9]+} $leaf _]_leaf_pad$::array_strip_pad_count \
+                    -net_name [regsub -all {[^A-Za-z0-9]+} $leaf _]_leaf_pad${::array_strip_pad_count}_net
+                incr split
+                continue
+            }
+            set late [expr {[dict get $means $leaf] - $target}]
+            set driver [array_driver [[$block findITerm [array_pad_pin $inst]] getNet]]
+            if {$late > $::array_pad_step * 0.6 && $driver ne "NULL" && [string match *_pad* [[$driver getInst] getName]]
+                && [llength [[[[$driver getInst] findITerm Y] getNet] getITerms]] == 2} {
+                array_unbuffer [$driver getInst]
+                incr removed
+                continue
+            }
+            dict set nodes $leaf [list $leaf]
         }
-        puts "clock: round $round, [dict size $before] gates padded"
+        if {$split || $removed} { estimate_parasitics -placement }
+        set padded [array_pad_nodes $nodes $target]
+        puts "clock: round $round, $split leaves split, $removed pads taken out, $padded pads before leaves"
+        if {!$padded && !$split && !$removed} break
     }
 
-    # A gate that a pad left late by more than half that pad's delay gives
-    # its last pad back
-    set target [array_mean_arrival $free slow]
-    set removed 0
-    dict for {gate sinks} $gates {
-        set late [expr {[array_mean_arrival $sinks slow] - $target}]
-        if {[dict get $pads $gate] == 0 || $late < max($::array_clock_tolerance, [dict get $step $gate] / 2.0)} continue
-        set driver [array_driver [[[$block findInst $gate] findITerm CLK] getNet]]
-        if {$driver eq "NULL" || ![string match *_gate_pad* [[$driver getInst] getName]]} continue
-        array_unbuffer [$driver getInst]
-        dict incr pads $gate -1
-        incr removed
-        incr inserted -1
-    }
-    if {$removed} {
-        estimate_parasitics -placement
-        puts "clock: $removed late gates lost a pad"
-    }
-
-    set target [array_mean_arrival $free slow]
-    set spread {}
-    dict for {gate sinks} $gates { lappend spread [expr {[array_mean_arrival $sinks slow] - $target}] }
-    puts [format "clock: %d pad buffers before the gates; gated registers now %.1f to %.1f ps off the ungated mean" \
-        $inserted [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
+    set leaves [array_strip_leaves]
+    set means [array_leaf_means $leaves slow]
+    set fast [array_leaf_means $leaves fast]
+    puts [format "clock: %d pads in the strip; leaf means %.1f to %.1f ps at slow, %.1f to %.1f ps at fast" \
+        $::array_strip_pad_count [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+        [tcl::mathfunc::min {*}[dict values $fast]] [tcl::mathfunc::max {*}[dict values $fast]]]
 }
 
 # Takes a buffer out of its net: its loads go back on its input's net
@@ -375,7 +497,7 @@ proc array_clock_trunks {} {
         set error {}
         foreach corner {slow fast} {
             set tiles [array_mean_arrival [lmap tile [dict keys $::array_tile_muxes] { set pin $tile/clk }] $corner]
-            dict set error $corner [expr {[mean_clock_arrival clk $corner] - $tiles - [dict get $insertion $corner]}]
+            dict set error $corner [expr {[array_strip_mean $corner] - $tiles - [dict get $insertion $corner]}]
         }
         puts [format "clock: strip minus tiles %.1f ps at slow, %.1f ps at fast" [dict get $error slow] [dict get $error fast]]
         set now [expr {max(abs([dict get $error slow]), abs([dict get $error fast]))}]
@@ -397,13 +519,13 @@ proc array_clock_trunks {} {
         estimate_parasitics -placement
         foreach corner {slow fast} {
             set tiles [array_mean_arrival [lmap tile [dict keys $::array_tile_muxes] { set pin $tile/clk }] $corner]
-            set moved [expr {abs([mean_clock_arrival clk $corner] - $tiles - [dict get $insertion $corner] - [dict get $before $corner])}]
+            set moved [expr {abs([array_strip_mean $corner] - $tiles - [dict get $insertion $corner] - [dict get $before $corner])}]
             if {$moved > 1.0} { dict set step $corner $moved }
         }
     }
 
     foreach corner {slow fast} {
-        puts [format "clock: strip mean %.1f ps at %s, %d pad buffers at its root" [mean_clock_arrival clk $corner] $corner $::array_strip_pads]
+        puts [format "clock: strip mean %.1f ps at %s, %d pad buffers at its root" [array_strip_mean $corner] $corner $::array_strip_pads]
     }
     dict for {tile mux} $::array_tile_muxes {
         puts [format "clock: %s pin at %.1f ps slow, %.1f ps fast, %d pad buffers" $tile \
@@ -457,4 +579,52 @@ proc array_clock_skew {} {
         puts [format "clock: flat skew %.1f ps at %s; strip registers %.1f to %.1f ps, tile registers %.1f to %.1f ps" \
             $skew $corner $strip_min $strip_max $tile_min $tile_max]
     }
+}
+
+# At global route the trunks' wires are known. Each tile's clock is padded or
+# loses pads beside its pin until its registers meet the strip's mean at the
+# slow corner, and the flow's own global route then starts again.
+proc array_clock_retrim {} {
+    uplevel #0 source /opt/signoff/sdc.tcl
+
+    # insert_buffer legalizes its buffer, which needs the detailed placer set up
+    detailed_placement
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    set block [ord::get_db_block]
+    set insertion [array_tile_insertion $::env(TILE_LIB_SLOW)]
+    set strip [array_strip_mean slow]
+
+    # Every tile is measured before any is changed, since the router's
+    # parasitics do not follow an edit
+    set ::array_tile_pads {}
+    set changes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set tile [$inst getName]
+        set pads 0
+        set net [[$inst findITerm clk] getNet]
+        while {$net ne "NULL"} {
+            set driver [array_driver $net]
+            if {$driver eq "NULL" || ![string match *_trunk_pad* [[$driver getInst] getName]]} break
+            incr pads
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        dict set ::array_tile_pads $tile $pads
+        set error [expr {[array_arrival $tile/clk slow] + $insertion - $strip}]
+        set count [expr {int(abs($error) / $::array_pad_step)}]
+        set change [expr {$error < 0 ? $count : -min($count, $pads)}]
+        dict set changes $tile $change
+        puts [format "clock: %s registers %.1f ps from the strip's mean at slow, %d pads, %+d" $tile $error $pads $change]
+    }
+
+    set changed 0
+    dict for {tile change} $changes {
+        set pin [[$block findInst $tile] findITerm clk]
+        for {set index 0} {$index < $change} {incr index} { array_pad_tile $tile }
+        for {set index 0} {$index < -$change} {incr index} { array_unbuffer [[array_driver [$pin getNet]] getInst] }
+        incr changed [expr {abs($change)}]
+    }
+    if {$changed} { detailed_placement }
 }

@@ -71,11 +71,13 @@ export TOP_SCAN_REPORT = $(WORK_HOME)/scan_chains.txt
 
 # Clock: the tree builder does the strip, the tiles get trunks of their own.
 # Leaf clusters of at most 10 registers within 20 um: with the builder's own
-# clusters a leaf wire took 90 ps at FF, and the strip's registers spread by
-# 230 ps at SS, which the shift paths between them had to make up in hold
-# buffers.
-export CTS_CLUSTER_SIZE = 10
-export CTS_CLUSTER_DIAMETER = 20
+# clusters a leaf wire took 90 ps at FF. Its insertion-delay model is off,
+# because it took every clock gate for a macro and padded whole branches
+# with chains of up to 14 buffers, which put the strip's registers at 650 to
+# 820 ps at SS. The strip is balanced by pads after the tree instead
+# (flow/array/clock.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
+	-sink_clustering_size 10 -sink_clustering_max_diameter 20 -no_insertion_delay
 export PRE_CTS_TCL = $(ARRAY_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(ARRAY_FLOW)/post_cts.tcl
 
@@ -84,6 +86,7 @@ export POST_CTS_TCL = $(ARRAY_FLOW)/post_cts.tcl
 # branches of a configuration bit into one net to all eight tiles, which
 # looked met on its estimate and read 522 ps short once rerouted.
 export SKIP_BUFFER_REMOVAL = 1
+export PRE_GLOBAL_ROUTE_TCL = $(ARRAY_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ARRAY_FLOW)/post_grt.tcl
 
 # Routing: signals up to M7, supply up to M9
