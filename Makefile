@@ -6,6 +6,7 @@ BUILD := $(CURDIR)/build
 
 include flow/common/orfs.mk
 -include flow/common/checks.mk
+-include flow/common/eco.mk
 
 .PHONY: all
 all: tile-abstract
@@ -88,9 +89,9 @@ ci-tile:
 		CHECK_STAGE=3_place
 
 # ============================================================================
-# Function: the reference model's tests, then the testbench and its mutants at
-# both levels (each sign-off run in a folder of its own, since a run empties
-# its folder)
+# Function: the reference model's tests, then the testbench, its coverage and
+# its mutants at both levels (each sign-off run in a folder of its own, since a
+# run empties its folder). Coverage is part of CI from RTL freeze on.
 
 .PHONY: model-test ci-function
 model-test:
@@ -98,8 +99,8 @@ model-test:
 	python3 tests/gen_cases.py --check
 
 ci-function: model-test
-	signoff run signoff/tile.toml --only lock,design,bench,mutants --out $(BUILD)/ci/tile-function -j $(NUM_CORES)
-	signoff run signoff/array.toml --only lock,design,bench,mutants --out $(BUILD)/ci/array-function -j $(NUM_CORES)
+	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/tile-function -j $(NUM_CORES)
+	signoff run signoff/array.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/array-function -j $(NUM_CORES)
 
 # The README's test command
 .PHONY: ci
@@ -125,3 +126,10 @@ signoff:
 	signoff run signoff/tile.toml --out $(BUILD)/signoff/tile -j $(NUM_CORES)
 	$(MAKE) array-synth array-floorplan array-place array-cts array-route array-final
 	signoff run signoff/array.toml --out $(BUILD)/signoff/array -j $(NUM_CORES)
+
+# Power and IR drop of continuous shift at both levels, each in a configuration
+# of its own on the final databases that the runs above judge
+.PHONY: signoff-shift-power
+signoff-shift-power:
+	signoff run signoff/tile_shift.toml --only power,ir --out $(BUILD)/signoff/tile-shift -j $(NUM_CORES)
+	signoff run signoff/array_shift.toml --only power,ir --out $(BUILD)/signoff/array-shift -j $(NUM_CORES)

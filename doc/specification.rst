@@ -332,6 +332,36 @@ group (the top, ``u_tile_r0c0``, ``u_tile_r0c2``, ``u_tile_r1c1`` and
 it inverted, so neighboring tiles never shift on the same edge. Test mode is
 entered and left with both clocks stopped.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0e0835c, whose last change gave every entry line
+of the input stream its own clock gate. From freeze on, an RTL change needs a
+reason from a sign-off report, a row of the design review or a failing test,
+and the coverage of the benches is part of the test command (90% of lines
+and branches at each level). The frozen outlines follow from the tile's 58%
+starting utilization, as derived under Floorplan below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Tile (``cgra_tile``)
+     - 83.808 um
+     - 84.240 um
+     - 7,060 um2
+   * - Array bounding box (``cgra_array``)
+     - 291.168 um
+     - 302.400 um
+     - 88,049 um2
+   * - Array outline, bounding box less the notch
+     -
+     -
+     - 79,342 um2
+
 Floorplan
 ---------
 

@@ -62,10 +62,17 @@ The array is placed on the routed tile with its own scan chains; its clock
 tree, routing, GDS and whole sign-off run are not finished. Every open item
 stands in `signoff/pending` with its figure.
 
-Not yet run or not yet met: the array's detailed route and whole sign-off
-run, the flat timing and flat clock-skew measurement across the hierarchy,
-the scan shift simulation on the array's final netlist, the shift
-workload's power and IR drop, and RTL freeze.
+The RTL is frozen at commit 0e0835c. The frozen tile is 83.808 x 84.240 um
+(7,060 um2) and the array's bounding box 291.168 x 302.400 um (88,049 um2,
+79,342 um2 without the notch), derived in the specification's Floorplan
+section. Coverage is part of the test command from freeze on.
+
+The rebuilt tile passes its whole sign-off run again, and the array reached
+detailed routing with one violation left (`runs/array_route.rst`).
+Not yet run or not yet met: the array's final stage, GDS and whole sign-off
+run, the flat timing and flat clock-skew measurement across the hierarchy
+(160.5 ps at SS at global route against 100 ps), the scan shift simulation on
+the array's final netlist, and the array's shift power and IR drop.
 
 ## Building and testing
 
@@ -79,8 +86,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs, at both levels, `signoff run --only lock,design,bench,mutants`
-(the top-level testbench in Verilator with its mutants), the tile's flow
+It runs, at both levels, `signoff run --only lock,design,bench,coverage,mutants`
+(the top-level testbench in Verilator with its coverage and mutants), the tile's flow
 from synthesis through global placement with the constraint, supply,
 floorplan and scan checks, and `signoff run --early` on the placed tile and
 on the synthesized array. It takes about 20 minutes on 8 cores.
