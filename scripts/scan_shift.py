@@ -67,6 +67,17 @@ def prepare_netlist(source, target):
     target.write_text(text)
 
 
+def break_chain(copy, instance):
+    """Leaves the SI pin of one scan flip-flop in the netlist copy unconnected."""
+    name = re.escape("\\" + instance.replace("\\", "") + " ")
+    text = copy.read_text()
+    pattern = re.compile(rf"(^\s*scan_flop_x\d\s+{name}\s*\([^;]*?\.SI\()(\\\S+ |[^()]*)(\))", re.M)
+    text, count = pattern.subn(r"\1\3", text)
+    if count != 1:
+        fail(f"{instance} is not in {copy} as a scan flip-flop with an SI pin")
+    copy.write_text(text)
+
+
 def flop_path(scope, instance):
     """Hierarchical name of a flip-flop below the bench, as an escaped identifier."""
     name = instance.replace("\\", "")
@@ -134,8 +145,11 @@ def bench_text(top, ports, plan, level, extra, seed):
         f"  localparam bit [CHAINS-1:0] FALLING = {chain_count}'b{falling};",
         "",
     ]
+    # Outputs are nets, so that a port bit with a second driver in the netlist
+    # shows as X on its chain rather than stopping the compile
     for direction, width, name in ports:
-        lines.append(f"  logic [{width - 1}:0] {name};" if width > 1 else f"  logic {name};")
+        kind = "wire" if direction == "output" else "logic"
+        lines.append(f"  {kind} [{width - 1}:0] {name};" if width > 1 else f"  {kind} {name};")
     lines += ["", f"  {top} dut ("]
     lines.append(",\n".join(f"    .{name}({name})" for _, _, name in ports))
     lines += ["  );", ""]
@@ -292,6 +306,8 @@ def main():
     parser.add_argument("--extra", type=int, default=200, help="shift cycles beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1, help="pattern seed, not zero")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool")
+    parser.add_argument("--break", dest="broken", metavar="CHAIN:POSITION",
+                        help="disconnect the SI pin of one flip-flop in the simulated copy, which must then fail")
     args = parser.parse_args()
 
     top = args.top or ("cgra_tile" if args.level == "tile" else "cgra_array")
@@ -320,6 +336,27 @@ def main():
         target = work / f"netlist{index}.v"
         prepare_netlist(netlist, target)
         prepared.append(target)
+
+    # Broken chain
+    if args.broken:
+        match = re.fullmatch(r"(\d+):(\d+)", args.broken)
+        if not match:
+            fail(f"--break takes CHAIN:POSITION, not {args.broken}")
+        chain, position = int(match.group(1)), int(match.group(2))
+        lengths = {number: len(paths) for number, paths, _ in plan}
+        if chain not in lengths or position >= lengths[chain]:
+            fail(f"there is no position {position} on chain {chain}")
+        tile_chain = args.level == "array" and chain < TILE_COUNT * TILE_SCAN_CHAINS
+        if tile_chain:
+            local = chain % TILE_SCAN_CHAINS
+            instance = read_chain_file(args.tile_chains)[local][position]
+            break_chain(prepared[1], instance)
+            print(f"broken: SI of {instance} (tile chain {local} position {position}) in cgra_tile, "
+                  f"so chain {local} of every tile copy")
+        else:
+            instance = read_chain_file(args.chains)[chain][position]
+            break_chain(prepared[0], instance)
+            print(f"broken: SI of {instance} (chain {chain} position {position})")
     # Every scan flip-flop must be on a chain. The bench names each listed one,
     # so equal counts leave none out.
     counts = [(netlists[0], prepared[0], read_chain_file(args.chains))]

@@ -105,9 +105,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for a scan flip-flop before placement and stitches the chains after global placement; the RTL leaves scan_in open and ties scan_out low"
 
-# Power and IR drop at the top's 5x5 convolution run, in which this copy works
-[power]
-mode = "func"
+# Power and IR drop are judged in the first mode (func) on the top's 5x5
+# convolution run, in which this copy works. Both are the tool's defaults and
+# are left unset, because signoff/tile_shift.toml includes this file and sets
+# its own mode and run, and an included key cannot be set again.
 
 # Tile bench: random traffic at the tile's own ports, checked every cycle against the model
 [[extra_bench]]

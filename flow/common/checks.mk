@@ -8,18 +8,59 @@ reset-check:
 	mkdir -p $(CHECKS_WORK)
 	python3 scripts/reset_xcheck.py --work $(CHECKS_WORK)/reset_xcheck 2>&1 | tee $(CHECKS_WORK)/reset_xcheck.log
 
-# Tile: shift through every chain of the final netlist, the chain table for
-# the test controller, and the cell mix of the final database
-.PHONY: scan-check-tile scan-table-tile cell-mix-tile
+# Tile: shift through every chain of the final netlist, and the cell mix of
+# the final database. SCAN_SHIFT_ARGS="--break CHAIN:POSITION" cuts one chain
+# in the simulated copy, and the check must then fail.
+SCAN_SHIFT_ARGS ?=
+.PHONY: scan-check-tile cell-mix-tile
 scan-check-tile:
 	mkdir -p $(CHECKS_WORK)
-	python3 scripts/scan_shift.py $(TILE_RESULTS)/6_final.v $(TILE_WORK)/scan_chains.txt \
+	python3 scripts/scan_shift.py $(TILE_RESULTS)/6_final.v $(TILE_WORK)/scan_chains.txt $(SCAN_SHIFT_ARGS) \
 		--work $(CHECKS_WORK)/scan_shift_tile 2>&1 | tee $(CHECKS_WORK)/scan_shift_tile.log
-
-scan-table-tile:
-	python3 scripts/scan_chain_table.py $(TILE_WORK)/scan_chains.txt --output doc/scan_chains.rst
 
 cell-mix-tile:
 	mkdir -p $(CHECKS_WORK)
 	CELL_MIX_ODB=$(TILE_RESULTS)/6_final.odb openroad -exit -no_init scripts/cell_mix.tcl 2>&1 \
 		| tee $(CHECKS_WORK)/cell_mix_tile.log
+
+# Array: shift through the eight tiles' chains and the top's own in the final
+# netlist, and the chain table for the test controller from both chain files.
+
+.PHONY: scan-check-array scan-table
+scan-check-array:
+	mkdir -p $(CHECKS_WORK)
+	python3 scripts/scan_shift.py --level array $(ARRAY_RESULTS)/6_final.v $(ARRAY_WORK)/scan_chains.txt \
+		--tile-netlist $(TILE_RESULTS)/6_final.v --tile-chains $(TILE_WORK)/scan_chains.txt \
+		--timeout 3600 $(SCAN_SHIFT_ARGS) --work $(CHECKS_WORK)/scan_shift_array 2>&1 | tee $(CHECKS_WORK)/scan_shift_array.log
+
+scan-table:
+	python3 scripts/scan_chain_table.py $(TILE_WORK)/scan_chains.txt --top-chains $(ARRAY_WORK)/scan_chains.txt \
+		--output doc/scan_chains.rst
+
+# Flat timing and core-clock skew of the array with every tile copy's netlist
+# and parasitics. FLAT_TOP_NETLIST and FLAT_TOP_SPEF name another array
+# netlist; results go to a folder named after the netlist's stage.
+FLAT_TOP_NETLIST ?= $(BUILD)/array/results/asap7/array/base/6_final.v
+FLAT_TOP_SPEF ?= $(BUILD)/array/results/asap7/array/base/6_final.spef
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/array
+FLAT_TILE_SIGNOFF ?= $(BUILD)/signoff/tile
+FLAT_THREADS ?= 4
+FLAT_STAGE = $(basename $(notdir $(FLAT_TOP_NETLIST)))
+flat_libs = "$$($(TILE_ORFS) print-$(1) | sed -n 's/^$(1): //p')"
+FLAT_ARGS = --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) --top-signoff $(FLAT_TOP_SIGNOFF) \
+	--tile-netlist $(TILE_RESULTS)/6_final.v --tile-spef $(TILE_WORK)/views/cgra_tile.spef \
+	--tile-signoff $(FLAT_TILE_SIGNOFF) --threads $(FLAT_THREADS) \
+	--libs slow=$(call flat_libs,WC_NLDM_LIB_FILES) --libs fast=$(call flat_libs,BC_NLDM_LIB_FILES) \
+	--libs typical=$(call flat_libs,TC_NLDM_LIB_FILES)
+
+.PHONY: flat-timing clock-skew
+flat-timing:
+	mkdir -p $(CHECKS_WORK)/flat_timing
+	python3 scripts/flat_sta.py timing $(FLAT_ARGS) \
+		--sdc func=constraints/array_func.sdc --sdc shift=constraints/array_shift.sdc \
+		--out $(CHECKS_WORK)/flat_timing/$(FLAT_STAGE) 2>&1 | tee $(CHECKS_WORK)/flat_timing/$(FLAT_STAGE).log
+
+clock-skew:
+	mkdir -p $(CHECKS_WORK)/clock_skew
+	python3 scripts/flat_sta.py skew $(FLAT_ARGS) --sdc-func constraints/array_func.sdc \
+		--out $(CHECKS_WORK)/clock_skew/$(FLAT_STAGE) 2>&1 | tee $(CHECKS_WORK)/clock_skew/$(FLAT_STAGE).log
