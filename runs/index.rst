@@ -88,3 +88,11 @@ extraction. Area is the cell area without fill and taps.
      - 0
      - 
      - 4,150 (top's own cells)
+   * - Array on the rebuilt tile (``array_route``)
+     - Global route
+     - -21.1
+     - -0.02
+     - -32.6
+     - 0
+     - 
+     - 
