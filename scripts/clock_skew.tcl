@@ -15,9 +15,10 @@ if {$clock eq ""} { flat_fail "the SDC defines no clock clk" }
 # the derates, which widen every arrival alike, do not count as skew. A
 # register is grouped by its tile copy, or by the strip unit that holds it.
 proc group {name} {
-    if {$::level eq "tile"} { return [expr {[regexp {^([^/]+)/} $name -> unit] ? $unit : "top"}] }
-    if {[regexp {^(u_tile_r\dc\d)/} $name -> tile]} { return $tile }
-    if {[regexp {^(u_[a-z_]+)/} $name -> unit]} { return "strip $unit" }
+    set instance [file dirname $name]
+    if {$::level eq "tile"} { return [expr {[regexp {^([^/]+)/} $instance -> unit] ? $unit : "top"}] }
+    if {[regexp {^(u_tile_r\dc\d)/} $instance -> tile]} { return $tile }
+    if {[regexp {^([^/]+)/} $instance -> unit]} { return "strip $unit" }
     return "strip"
 }
 

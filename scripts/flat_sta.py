@@ -260,7 +260,14 @@ def timing(arguments, out):
 
 def skew(arguments, out):
     libraries = corner_libraries(arguments, out)
-    alone = signoff_figures(arguments.tile_report) if arguments.level == "tile" else signoff_figures(arguments.array_report)
+    report = arguments.tile_report if arguments.level == "tile" else arguments.array_report
+    alone = signoff_figures(report)
+    if alone is None:
+        signoff_line = "The level's own sign-off run is not there to compare."
+    elif "clock_skew_ns" not in alone:
+        raise CheckFailure(f"{report}: no figure clock_skew_ns")
+    else:
+        signoff_line = f"The level's own sign-off run gives clock_skew_ns = {float(alone['clock_skew_ns']) * 1000:.1f} ps (its report {report})."
     failures = []
     rows = []
     groups = []
@@ -294,11 +301,6 @@ def skew(arguments, out):
             failures.append(f"{corner}: {stray:.0f} registers have no clk arrival")
         if spread > arguments.limit:
             failures.append(f"{corner}: skew {spread:.1f} ps over {arguments.limit:g} ps, from {low_pin} at {low:.1f} to {high_pin} at {high:.1f}")
-        if alone is not None:
-            report = arguments.tile_report if arguments.level == "tile" else arguments.array_report
-            rows[-1] += f" {signoff_figure(alone, report, 'clock_skew_{corner}_ns', corner):.1f} |"
-        else:
-            rows[-1] += " not run |"
 
     design = "cgra_array" if arguments.level == "array" else "cgra_tile"
     lines = [
@@ -307,10 +309,10 @@ def skew(arguments, out):
         files_line(arguments),
         "",
         "A register's latency is the mean of its early and late arrival. Late skew compares the late arrivals alone.",
-        "The last column is the level's own sign-off skew figure.",
+        signoff_line,
         "",
-        "| Corner | Registers | Earliest | Register | Latest | Register | Skew | Late skew | Without clk arrival | Sign-off skew |",
-        "|---|---|---|---|---|---|---|---|---|---|",
+        "| Corner | Registers | Earliest | Register | Latest | Register | Skew | Late skew | Without clk arrival |",
+        "|---|---|---|---|---|---|---|---|---|",
         *rows,
         "",
         "| Corner | Group | Registers | Earliest | Latest | Mean |",
