@@ -142,9 +142,16 @@ foreach line [split $annotation \n] {
         set section partial
         dict set reported partial $count
     } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+        # A driver is a leaf pin or, for an input, a top-level port
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} { flat_fail "the annotation report names $name, which is no pin" }
-        set net [$pin net]
+        if {$pin ne ""} {
+            set net [$pin net]
+        } elseif {[set port [get_ports -quiet $name]] ne ""} {
+            set net [get_nets -quiet $name]
+            if {$net eq ""} { set net NULL }
+        } else {
+            flat_fail "the annotation report names $name, which is no pin or port"
+        }
         if {$net eq "NULL"} {
             incr loadless
         } elseif {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {

@@ -92,4 +92,8 @@ export POST_GLOBAL_ROUTE_TCL = $(ARRAY_FLOW)/post_grt.tcl
 # Routing: signals up to M7, supply up to M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The detailed router's last iterations over a single violation took the
+# earlier array run past two and a half hours without ending. It stops at
+# 40 iterations here; what is left is repaired by ECO or listed at sign-off.
+export DETAILED_ROUTE_END_ITERATION = 40
 export ARRAY_BUMPS_TOML = $(PROJECT_ROOT)/signoff/array_bumps.toml
