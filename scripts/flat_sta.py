@@ -209,12 +209,13 @@ def timing(arguments, out):
                     if kind not in ("tile", "strip", "port"):
                         boundary.append(f"| {mode} | {corner} | {check} | {kind} | {float(slack):.1f} | {count} | {start} | {end} |")
 
-            # A tile alone against its worst path inside any copy, and the
-            # array alone (tiles as timing models) against every other path
+            # At the array, a tile alone against its worst path inside any
+            # copy, and the array alone (tiles as timing models) against every
+            # other path. A tile timed alone owns all its paths, ports too.
             for level, figures_alone in alone.items():
                 for check in ("setup", "hold"):
                     flat = [slack for (side, kind), slack in worst.items()
-                            if side == check and (kind == "tile") == (level == "tile")]
+                            if side == check and (arguments.level == "tile" or (kind == "tile") == (level == "tile"))]
                     flat_text = f"{min(flat):.1f}" if flat else "no path"
                     if figures_alone is None:
                         comparison.append(f"| {mode} | {corner} | {check} | {level} | not run | {flat_text} | |")

@@ -204,13 +204,27 @@ proc scan_stitch_chains {count in_port out_port report buffer {first 0} {by_cloc
     return $total
 }
 
+# The port's old driver, left without loads once a chain takes the port: a
+# tie cell, or a chain of buffers from one (the flow buffers ports before the
+# chains exist). Without this the buffer stayed on a dangling net that kept
+# the port's name, and the written netlist gave the port two drivers.
 proc scan_drop_tie {net} {
-    if {[llength [$net getBTerms]] > 0} return
-    set terms [$net getITerms]
-    if {[llength $terms] != 1} return
-    set inst [[lindex $terms 0] getInst]
-    if {[regexp {^TIE(LO|HI)} [[$inst getMaster] getName]]} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} return
+        set terms [$net getITerms]
+        if {[llength $terms] != 1 || ![[lindex $terms 0] isOutputSignal]} return
+        set inst [[lindex $terms 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^TIE(LO|HI)} $master]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            return
+        }
+        if {![regexp {^BUF} $master]} return
+        set input [[$inst findITerm A] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
+        if {$input eq "NULL"} return
+        set net $input
     }
 }
