@@ -94,12 +94,117 @@ The router's later iterations stood at one violation:
    [INFO DRT-0199]   Number of violations = 1.
        Completing 100% with 1 violations.
 
+Second build: clock diagnosis at global route
+---------------------------------------------
+
+The whole chain ran again from an empty build folder (``make tile-abstract
+NUM_CORES=8``, then ``make array-cts``, ``array-grt`` and ``array-final``
+with ``ARRAY_CORES=12``). The tile came out with the same cell area
+(4,070.7 um2) and its whole sign-off run gave SIGNOFF PASS with the same
+figures as above (setup +2.883 ps, hold +8.592 ps, 6.7972 mW). The array's
+tree and global route repeated the earlier figures to the tenth of a
+picosecond (flat skew 76.5 and 77.6 ps at the tree, 160.5 and 112.8 ps at
+global route, setup WNS -21.1 ps, hold WNS -32.6 ps, 418,313 um of wire).
+
+On the rebuilt tile, ``make cell-mix-tile`` and ``make scan-check-tile``
+(and the same with ``SCAN_SHIFT_ARGS="--break 2:400"``) gave:
+
+.. code-block:: text
+
+   cells            29993, 4070.7 um2
+   hold buffers      2398, 174.8 um2, 4.29% of cell area (limit 8%)
+   SLVT cells        9178, 30.60% of cells (limit 35%)
+   CELL MIX PASS
+   SCAN SHIFT PASS: 4 chains, 1153 shift cycles
+   SCAN SHIFT FAIL: the simulation did not pass          (chain 2 cut at position 400)
+
+A script read the global-route database with the router's parasitics and
+sorted the strip's 570 clock leaves by their registers' mean arrival at SS:
+
+.. code-block:: text
+
+   DIAG hist 760 19      (leaves whose mean lies in 760 to 780 ps)
+   DIAG hist 780 248
+   DIAG hist 800 195
+   DIAG hist 820 50
+   DIAG hist 840 13
+   DIAG hist 860 16
+   DIAG hist 880 21
+   DIAG hist 900 7
+   DIAG hist 920 1
+
+The late tail (58 leaves over 840 ps) hangs on a few long nets of the
+strip's tree. The strip's registers reach up the west margin and the
+channels towards the tiles' input pins (the entry delay lines feed the west
+column), so some branches span 90 to 105 um in y, and routed round the tiles
+their loads see large slews:
+
+.. code-block:: text
+
+   SLEW  343.3 clknet_4_12_0_clk_rise  drv BUFx12 fanout 8 bbox 26.1x103.7
+   SLEW  286.2 u_stream_input/g_entry[3].entry_clk  drv ICGx1 fanout 1 bbox 7.0x89.4
+   SLEW  249.1 clknet_4_14_0_clk_rise  drv BUFx12 fanout 10 bbox 10.7x105.9
+   SLEW  242.5 clk_rise                drv BUFx16f (root) fanout 5 bbox 237.2x109.1
+   SLEW  215.0 clknet_4_6_0_clk_rise   drv BUFx12 fanout 6 bbox 65.7x100.7
+
+The latest register (``u_loop_controller/first[1]``, 919.8 ps) takes 147 ps
+in the one stage behind ``clknet_4_12_0_clk_rise`` (input slew 342 ps), where
+the placement estimate gave 68 ps; that is most of the tail.
+
+One remedy was tried at global route in a separate work folder and
+rejected: every strip clock net whose worst load slew passed 80 ps got a
+BUFx12 at the centroid of its loads over 30 um from the driver (15 nets).
+The strip's leaf means went from 768.5 to 872.9 ps on the first route to
+764.3 to 977.4 ps after the splits, so it was not kept. The tree needs to be
+built or balanced with the router's wires around the tiles in view; that is
+the next step for the array's clock.
+
+The shift simulation of the array (``scripts/scan_shift.py --level array``)
+was first run on the tree-stage netlist: all 32 tile chains passed, and
+every flip-flop of the top's five chains held its expected bit in all 32
+order checks, but ``scan_out[32]`` to ``[36]`` read X. The stitch had left
+the RTL's tie-low and the port buffer that the flow put in front of it on a
+dangling net that kept the port's name, so the written netlist gave each of
+those ports two drivers. The stitch now removes that buffer with its tie;
+the second build of the array predates the fix and still carries the ten
+cells.
+
+Detailed route of the second build
+----------------------------------
+
+The second build's detailed route started from the same global-route
+database at 12 threads. Its first iterations, with the violation count after
+each (the earlier run's log was lost with its build folder):
+
+.. code-block:: text
+
+   iteration 0   22,802 violations   25 min 6 s
+   iteration 1    6,513 violations   46 min 30 s
+   iteration 2    5,138 violations   31 min 58 s
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    152      0     98      0     12      0      5
+   EOL                  0    291      0     95      0     94      0     14      0      3      0
+   Metal Spacing        8    115      0    575      0    176      0     22      0      3      0
+   Recheck              4    186      0    141      0     17      0      0      0      0      0
+   Short                0    316      8    345      2    248      2     15      0      4      0
+   eolKeepOut           0   1284      0    314      0    508      0     72      0      9      0
+
+Global route had no overflow at 19% usage, so the router's trouble is local:
+nearly all violations lie on M2 to M4, which inside the array exist only in
+the strip, the margins and the 10 um channels. The route had not finished when
+this record was written, so where they cluster was not mapped; the congestion map of
+the global route and the route's violation report are the next things to
+read. The route now stops at 40 iterations (``DETAILED_ROUTE_END_ITERATION``
+in the array's configuration).
+
 Not done
 --------
 
 - The array's final stage, GDS merge and whole sign-off run in both modes.
 - An ECO stage for the remaining hold and setup misses on the routed array.
 - Flat timing and flat skew by the project's scripts on the final netlists.
-- The scan shift simulation on the array's netlist (it passes on the tile's
-  final netlist and fails on a broken chain, see the scan checks).
+- The scan shift simulation on the array's final netlist (it passes on the
+  tile's final netlist and fails on a broken chain; on the array's tree-stage
+  netlist the tile chains pass and the top's outputs read X, as above).
 - Power and IR drop of the shift workload at the array.

@@ -20,23 +20,24 @@ workload's mapping are in `doc/`. The run records are in `runs/`.
 ## Targets and results
 
 Figures are from the runs named in the last column, whose records are in
-`runs/`. Tile figures come from the whole sign-off runs of the routed tile;
-array figures from the placed array, before its clock tree and routing.
+`runs/`. Tile figures come from the whole sign-off runs of the routed tile
+and the project's scripts on it; array figures from the flow at placement or
+global route, since the array has no final database yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `func` | 1.0 GHz at SS | tile setup slack +3.8 ps at SS, all corners met | `tile_signoff` |
-| Hold, both modes, SS and FF | >= 0 | tile +7.9 ps (FF) in `func` and `shift` | `tile_signoff` |
+| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array -21.1 ps at global route (flow estimate) | `array_route` |
+| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array -32.6 ps at FF at global route (flow estimate) | `array_route` |
 | Input pixels per cycle at II = 1 | >= 8 | 8.0 | bench `workload` |
 | MACs per cycle at II = 1 | >= 32 | 32.0 (29 reach an output pixel) | bench `workload` |
 | Tile static IR drop (workload) | <= 0.5% | 0.071% | `tile_signoff` |
 | Array static IR drop | <= 1.9% | 0.83% VDD, 1.42% VSS at global route, estimated power, older tile | `array_placement` (earlier run) |
 | Shift-mode IR drop | <= 2.4% in total | not measured | open |
-| Core-clock skew over all registers | <= 100 ps | tile 38.8 ps alone; flat skew not measured | `tile_signoff` |
-| SLVT share | <= 35% of cells | tile 30.91% (`make cell-mix-tile`) | `tile_routed` |
-| Hold buffers | < 8% of cell area | tile 4.07% (2,268 buffers, `make cell-mix-tile`) | `tile_routed` |
+| Core-clock skew over all registers | <= 100 ps | tile alone 40.6 ps at SS (`flat_sta.py skew`); array 160.5 ps at SS at global route (flow's figure), flat script not yet run on it | `flat_timing`, `array_route` |
+| SLVT share | <= 35% of cells | tile 30.60% (`make cell-mix-tile`) | `array_route` |
+| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers, `make cell-mix-tile`) | `array_route` |
 | Scan chain balance | within 10% | 952 to 957 flops in all 37 chains | `array_placement` |
-| Scan shift through every tile chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) | `tile_routed` |
+| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`); at the array's tree stage the 32 tile chains pass and the top's five read X at `scan_out` (stitch fixed, array not rebuilt) | `array_route` |
 | No control output unknown after reset | Icarus, four-state | passes (`make reset-check`) | |
 | Tile starting utilization | 58% | 57.6% at the floorplan | `tile_routed` |
 | Channels between tiles | <= 10 um | 9.936 and 8.640 um | `array_placement` |
@@ -67,12 +68,18 @@ The RTL is frozen at commit 0e0835c. The frozen tile is 83.808 x 84.240 um
 79,342 um2 without the notch), derived in the specification's Floorplan
 section. Coverage is part of the test command from freeze on.
 
-The rebuilt tile passes its whole sign-off run again, and the array reached
-detailed routing with one violation left (`runs/array_route.rst`).
-Not yet run or not yet met: the array's final stage, GDS and whole sign-off
-run, the flat timing and flat clock-skew measurement across the hierarchy
-(160.5 ps at SS at global route against 100 ps), the scan shift simulation on
-the array's final netlist, and the array's shift power and IR drop.
+The tile, rebuilt from an empty build folder, passes its whole sign-off run
+again with the same figures, and flat timing of the tile alone by the
+project's script equals its sign-off slack in both modes at all three
+corners (`runs/flat_timing.rst`). The array repeats its earlier tree and
+global route exactly; its detailed route had 5,138 violations after three
+iterations and had not finished, so the array has no final database, GDS or
+sign-off run (`runs/array_route.rst`). The flat core-clock skew at global
+route is 160.5 ps at SS against 100 ps: the strip's late registers sit behind
+tree branches that reach up to 105 um into the margin and channels. Not yet
+run or not yet met: the array's final stage, GDS and whole sign-off run in
+both modes, flat timing and flat skew of the array, the scan shift
+simulation on its final netlist, and its shift power and IR drop.
 
 ## Building and testing
 
