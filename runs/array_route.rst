@@ -174,14 +174,18 @@ Detailed route of the second build
 
 The second build's detailed route started from the same global-route
 database at 12 threads. Its first iterations, with the violation count after
-each (the earlier run's log was lost with its build folder):
+each, up to the last one that had ended when this record was written
+(the earlier run's log was lost with its build folder):
 
 .. code-block:: text
 
    iteration 0   22,802 violations   25 min 6 s
    iteration 1    6,513 violations   46 min 30 s
    iteration 2    5,138 violations   31 min 58 s
+   iteration 3      860 violations   26 min 9 s
+   iteration 4      286 violations   14 min 18 s
 
+   after iteration 2:
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
    CutSpcTbl            0      0      0      0    152      0     98      0     12      0      5
    EOL                  0    291      0     95      0     94      0     14      0      3      0

@@ -72,7 +72,7 @@ The tile, rebuilt from an empty build folder, passes its whole sign-off run
 again with the same figures, and flat timing of the tile alone by the
 project's script equals its sign-off slack in both modes at all three
 corners (`runs/flat_timing.rst`). The array repeats its earlier tree and
-global route exactly; its detailed route had 5,138 violations after three
+global route exactly; its detailed route had 286 violations after five
 iterations and had not finished, so the array has no final database, GDS or
 sign-off run (`runs/array_route.rst`). The flat core-clock skew at global
 route is 160.5 ps at SS against 100 ps: the strip's late registers sit behind
