@@ -18,7 +18,9 @@
 # model padded whole branches by up to 14 buffers, so it runs without that
 # model and the strip is balanced by pads afterwards, from the root down to
 # every leaf. At global route the trunks are trimmed once more on the
-# router's wires.
+# router's wires, and after the flow's global route the strip and the trunks
+# are padded once more on its wires, since the wires that the router lays
+# round the tiles take up to twice the delay that placement estimates.
 #
 #   array_clock_detach     before clock_tree_synthesis
 #   array_clock_balance    after it, ahead of the trunks
@@ -26,6 +28,7 @@
 #   array_clock_trace PIN  the stages from a mux to PIN, with their arrivals
 #   array_clock_skew       core-clock skew over the strip and the tiles' registers
 #   array_clock_retrim     before the flow's global route
+#   array_clock_regrt      after it, on its wires, with incremental routes
 
 uplevel #0 [list source $::env(ARRAY_OUTLINE_TCL)]
 set ::array_root_cell BUFx16f_ASAP7_75t_L
@@ -627,4 +630,168 @@ proc array_clock_retrim {} {
         incr changed [expr {abs($change)}]
     }
     if {$changed} { detailed_placement }
+}
+
+# At global route, on the router's own wires: the strip's tree is padded from
+# the root down until its leaves meet one target, late leaves lose the pads in
+# front of them, and the tiles' clocks are padded or lose pads beside their
+# pins until their registers meet the strip's. Every round of edits is routed
+# incrementally, so the other clock nets keep the wires they were measured on.
+# The target is the strip's 95th percentile of leaf means at the slow corner:
+# the few leaves above it hang on long branches round the tiles and set the
+# skew, and padding every leaf up to the last of them would take thousands of
+# pads.
+proc array_clock_regrt {} {
+    uplevel #0 source /opt/signoff/sdc.tcl
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    set block [ord::get_db_block]
+    set step $::array_pad_step
+    set insertion [array_tile_insertion $::env(TILE_LIB_SLOW)]
+    if {![info exists ::array_grt_pad_count]} { set ::array_grt_pad_count 0 }
+    # The timing graph must exist before a pin's arrival is read
+    report_worst_slack -max
+    array_clock_skew
+
+    set leaves [array_strip_leaves]
+    set means [array_leaf_means $leaves slow]
+    set sorted [lsort -real [dict values $means]]
+    set target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+    puts [format "clock: at global route, %d leaves from %.1f to %.1f ps at slow; target %.1f ps" \
+        [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
+
+    for {set round 0} {$round < 3} {incr round} {
+        set leaves [array_strip_leaves]
+        set means [array_leaf_means $leaves slow]
+        set owner {}
+        dict for {leaf pins} $leaves {
+            foreach pin $pins { dict set owner $pin $leaf }
+        }
+        # Pads wanted before each cell, from one measurement: a pad before a
+        # cell moves every leaf below it by one step
+        set offset {}
+        dict for {leaf mean} $means { dict set offset $leaf 0.0 }
+        set plan {}
+        if {$round == 0} {
+            # The roots beside the muxes, found by name in a session of its own
+            set frontier {}
+            foreach inst [$block getInsts] {
+                if {[string match *clock_root_* [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                    lappend frontier [[$inst findITerm Y] getNet]
+                }
+            }
+            if {![llength $frontier]} { utl::error FLW 923 "clock: no root buffer of the strip's tree" }
+            for {set level 0} {$level < 24 && [llength $frontier]} {incr level} {
+                set next {}
+                foreach net $frontier {
+                    foreach term [$net getITerms] {
+                        if {![$term isInputSignal]} continue
+                        set inst [$term getInst]
+                        if {[array_pad_pin $inst] eq "" || [string match *_trunk_* [$inst getName]]} continue
+                        set out [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+                        if {[$out getNet] eq "NULL"} continue
+                        set below [array_leaves_below [$out getNet] $owner]
+                        if {![llength $below]} continue
+                        lappend next [$out getNet]
+                        set latest -1e30
+                        foreach leaf $below {
+                            set latest [expr {max($latest, [dict get $means $leaf] + [dict get $offset $leaf])}]
+                        }
+                        set count [expr {int(($target - $latest) / $step)}]
+                        if {$count <= 0} continue
+                        dict set plan [$inst getName] $count
+                        foreach leaf $below { dict set offset $leaf [expr {[dict get $offset $leaf] + $count * $step}] }
+                    }
+                }
+                set frontier $next
+            }
+        } else {
+            dict for {leaf mean} $means {
+                set count [expr {int(($target - $mean) / $step)}]
+                if {$count > 0} {
+                    set inst [$block findInst $leaf]
+                    if {[array_pad_pin $inst] eq ""} continue
+                    set out [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+                    if {[llength [[$out getNet] getITerms]] - 1 > [llength [dict get $leaves $leaf]]} continue
+                    dict set plan $leaf $count
+                    dict set offset $leaf [expr {$count * $step}]
+                }
+            }
+        }
+        # Late leaves lose a pad that drives only them
+        set removals {}
+        dict for {leaf mean} $means {
+            if {$mean + [dict get $offset $leaf] - $target < $step * 0.6} continue
+            set inst [$block findInst $leaf]
+            if {[array_pad_pin $inst] eq ""} continue
+            set driver [array_driver [[$block findITerm [array_pad_pin $inst]] getNet]]
+            if {$driver ne "NULL" && [string match *_pad* [[$driver getInst] getName]]
+                && ![string match *_trunk_* [[$driver getInst] getName]]
+                && [llength [[[[$driver getInst] findITerm Y] getNet] getITerms]] == 2} {
+                lappend removals [[$driver getInst] getName]
+            }
+        }
+        # The tiles, against the strip's mean as the plan leaves it
+        set sum 0.0
+        set count_pins 0
+        dict for {leaf pins} $leaves {
+            set sum [expr {$sum + ([dict get $means $leaf] + [dict get $offset $leaf]) * [llength $pins]}]
+            incr count_pins [llength $pins]
+        }
+        set strip [expr {$sum / $count_pins}]
+        set tiles {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set tile [$inst getName]
+            set error [expr {[array_arrival $tile/clk slow] + $insertion - $strip}]
+            set change [expr {-round($error / $step)}]
+            set pads 0
+            set net [[$inst findITerm clk] getNet]
+            while {$net ne "NULL"} {
+                set driver [array_driver $net]
+                if {$driver eq "NULL" || ![string match *_trunk_pad* [[$driver getInst] getName]]} break
+                incr pads
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+            if {$change < -$pads} { set change [expr {-$pads}] }
+            if {$change != 0} { dict set tiles $tile $change }
+            puts [format "clock: round %d, %s registers %+.1f ps from the strip's planned mean %.1f ps, %d pads, %+d" \
+                $round $tile $error $strip $pads $change]
+        }
+
+        set added 0
+        foreach {node count} $plan { incr added $count }
+        puts "clock: round $round, $added pads before [dict size $plan] cells, [llength $removals] pads taken out, [dict size $tiles] tiles changed"
+        if {!$added && ![llength $removals] && ![dict size $tiles]} break
+
+        # insert_buffer legalizes its buffer, which needs the detailed placer set up
+        global_route -start_incremental
+        detailed_placement
+        dict for {node count} $plan {
+            set inst [$block findInst $node]
+            set pin [array_pad_pin $inst]
+            lassign [array_location $inst] x y
+            set base [regsub -all {[^A-Za-z0-9]+} $node _]
+            for {set index 0} {$index < $count} {incr index} {
+                incr ::array_grt_pad_count
+                array_buffer_before $pin $::array_pad_cell $x $y ${base}_grt_pad$::array_grt_pad_count
+            }
+        }
+        foreach name $removals { array_unbuffer [$block findInst $name] }
+        dict for {tile change} $tiles {
+            lassign [dict get $::array_sites $tile] tile_x tile_y
+            set pin [[$block findInst $tile] findITerm clk]
+            for {set index 0} {$index < $change} {incr index} {
+                incr ::array_grt_pad_count
+                array_buffer_before $tile/clk $::array_pad_cell [expr {$tile_x + $::array_tile_w / 2.0}] \
+                    [expr {$tile_y - 1.0}] ${tile}_trunk_pad_g$::array_grt_pad_count
+            }
+            for {set index 0} {$index < -$change} {incr index} { array_unbuffer [[array_driver [$pin getNet]] getInst] }
+        }
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        array_clock_skew
+    }
 }

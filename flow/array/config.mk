@@ -87,6 +87,9 @@ export POST_CTS_TCL = $(ARRAY_FLOW)/post_cts.tcl
 # looked met on its estimate and read 522 ps short once rerouted.
 export SKIP_BUFFER_REMOVAL = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ARRAY_FLOW)/pre_grt.tcl
+# Layer adjustments of the global router over the platform's 0.25 on every
+# layer, as layer and fraction pairs (set in PRE_GLOBAL_ROUTE_TCL)
+export ARRAY_LAYER_ADJUSTMENTS ?=
 export POST_GLOBAL_ROUTE_TCL = $(ARRAY_FLOW)/post_grt.tcl
 
 # Routing: signals up to M7, supply up to M9
