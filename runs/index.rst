@@ -96,3 +96,19 @@ extraction. Area is the cell area without fill and taps.
      - 0
      - 
      - 
+   * - Array, strip rebalanced at global route (``array_final``)
+     - Global route
+     - -0.6
+     - -0.00
+     - -21.9
+     - 0
+     - 
+     - 4,172 (top's own cells)
+   * - Array, strip rebalanced at global route
+     - Detailed route (stopped in iteration 8)
+     - 
+     - 
+     - 
+     - 
+     - 248 after iteration 7
+     - 

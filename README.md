@@ -26,18 +26,18 @@ global route, since the array has no final database yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array -21.1 ps at global route (flow estimate) | `array_route` |
-| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array -32.6 ps at FF at global route (flow estimate) | `array_route` |
+| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array -0.6 ps at global route (flow estimate) | `array_final` |
+| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array -21.9 ps at FF at global route (flow estimate, shift paths into SI pins) | `array_final` |
 | Input pixels per cycle at II = 1 | >= 8 | 8.0 | bench `workload` |
 | MACs per cycle at II = 1 | >= 32 | 32.0 (29 reach an output pixel) | bench `workload` |
 | Tile static IR drop (workload) | <= 0.5% | 0.071% | `tile_signoff` |
 | Array static IR drop | <= 1.9% | 0.83% VDD, 1.42% VSS at global route, estimated power, older tile | `array_placement` (earlier run) |
 | Shift-mode IR drop | <= 2.4% in total | not measured | open |
-| Core-clock skew over all registers | <= 100 ps | tile alone 40.6 ps at SS (`flat_sta.py skew`); array 160.5 ps at SS at global route (flow's figure), flat script not yet run on it | `flat_timing`, `array_route` |
+| Core-clock skew over all registers | <= 100 ps | tile alone 40.6 ps at SS (`flat_sta.py skew`); array 85.4 ps at SS, 73.6 ps at FF at global route (flow's figure), flat script not yet run on it | `flat_timing`, `array_final` |
 | SLVT share | <= 35% of cells | tile 30.60% (`make cell-mix-tile`) | `array_route` |
 | Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers, `make cell-mix-tile`) | `array_route` |
 | Scan chain balance | within 10% | 952 to 957 flops in all 37 chains | `array_placement` |
-| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`); at the array's tree stage the 32 tile chains pass and the top's five read X at `scan_out` (stitch fixed, array not rebuilt) | `array_route` |
+| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`); at the second array build's tree stage the 32 tile chains pass and the top's five read X at `scan_out`; the stitch is fixed in the third build, which has no final netlist yet | `array_route` |
 | No control output unknown after reset | Icarus, four-state | passes (`make reset-check`) | |
 | Tile starting utilization | 58% | 57.6% at the floorplan | `tile_routed` |
 | Channels between tiles | <= 10 um | 9.936 and 8.640 um | `array_placement` |
@@ -71,15 +71,19 @@ section. Coverage is part of the test command from freeze on.
 The tile, rebuilt from an empty build folder, passes its whole sign-off run
 again with the same figures, and flat timing of the tile alone by the
 project's script equals its sign-off slack in both modes at all three
-corners (`runs/flat_timing.rst`). The array repeats its earlier tree and
-global route exactly; its detailed route had 286 violations after five
-iterations and had not finished, so the array has no final database, GDS or
-sign-off run (`runs/array_route.rst`). The flat core-clock skew at global
-route is 160.5 ps at SS against 100 ps: the strip's late registers sit behind
-tree branches that reach up to 105 um into the margin and channels. Not yet
-run or not yet met: the array's final stage, GDS and whole sign-off run in
-both modes, flat timing and flat skew of the array, the scan shift
-simulation on its final netlist, and its shift power and IR drop.
+corners (`runs/flat_timing.rst`). The array was built a third time from
+global placement with the scan stitch fix (`runs/array_final.rst`). After
+the flow's global route its strip and tile trunks are balanced again on the
+router's wires, which brought the flat core-clock skew at global route from
+102.8 ps (160.5 ps in the earlier build) to 85.4 ps at SS, against 100 ps,
+and setup WNS to -0.6 ps, and left
+hold misses of up to 21.9 ps on shift paths in the strip for the ECO stage.
+Its detailed route had 248 violations after eight iterations (about 2 h 40
+min at 14 threads) and was stopped, so the array still has no final
+database, GDS or sign-off run. Not yet run or not yet met: the array's final
+stage, GDS and whole sign-off run in both modes, flat timing and flat skew
+of the array, the scan shift simulation on its final netlist, and its shift
+power and IR drop.
 
 ## Building and testing
 
