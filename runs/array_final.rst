@@ -102,24 +102,27 @@ violation counts and elapsed times per iteration, from the router's log:
    5             413       8 min 48 s
    6             366       8 min 37 s
    7             248       7 min 31 s
+   8             207       8 min 19 s
+   9             196       7 min 33 s
+  10             140       7 min 50 s
 
-The violations after iteration 7, by kind and layer:
+The violations after iteration 10, by kind and layer:
 
 .. code-block:: text
 
-   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     M6
-   CutSpcTbl            0      0      0     13      0      8      0      0
-   EOL                  4      0      6      0      9      0      3      0
-   Metal Spacing       11      0     12      0      3      0      3      0
-   Short               22      2     17      0     14      1      2      1
-   eolKeepOut          30      0     18      0     57      0     12      0
+   Viol/Layer          M2     V2     M3     V3     M4     M5     M6
+   CutSpcTbl            0      0      0      8      0      0      0
+   EOL                  4      0      6      0      2      0      0
+   Metal Spacing        5      0     11      0      0      0      0
+   Short               11      1     13      0     12      1      0
+   eolKeepOut          15      0     21      0     27      0      3
 
-The route was stopped in its eighth iteration, when the session had to
-close, so this build too has no final database, GDS or sign-off run. The
+The route was stopped in its twelfth iteration (3 h 13 min after it
+started), when the session had to close, so this build too has no final database, GDS or sign-off run. The
 first five iterations took 2 h 16 min at 14 threads, against 2 h 24 min at
-12 threads for the second build; from iteration 5 on the router used about
-2.3 of its 14 threads. At about 8 minutes an iteration and a third fewer
-violations each time, the route would need roughly another 10 iterations.
+12 threads for the second build; from iteration 5 on the router used 1.4 to 4.3
+of its 14 threads. At about 8 minutes an iteration and 5 to 30% fewer
+violations each time, the route needs more than another hour.
 
 Picture
 -------

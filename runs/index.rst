@@ -105,10 +105,10 @@ extraction. Area is the cell area without fill and taps.
      - 
      - 4,172 (top's own cells)
    * - Array, strip rebalanced at global route
-     - Detailed route (stopped in iteration 8)
+     - Detailed route (stopped in iteration 11)
      - 
      - 
      - 
      - 
-     - 248 after iteration 7
+     - 140 after iteration 10
      - 

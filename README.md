@@ -78,7 +78,7 @@ router's wires, which brought the flat core-clock skew at global route from
 102.8 ps (160.5 ps in the earlier build) to 85.4 ps at SS, against 100 ps,
 and setup WNS to -0.6 ps, and left
 hold misses of up to 21.9 ps on shift paths in the strip for the ECO stage.
-Its detailed route had 248 violations after eight iterations (about 2 h 40
+Its detailed route had 140 violations after eleven iterations (about 3 h 5
 min at 14 threads) and was stopped, so the array still has no final
 database, GDS or sign-off run. Not yet run or not yet met: the array's final
 stage, GDS and whole sign-off run in both modes, flat timing and flat skew
