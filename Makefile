@@ -85,8 +85,13 @@ ci-tile:
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
 		CHECK_STAGE=3_place
 	signoff run signoff/tile.toml --early $(TILE_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory tile-check-floorplan
+
+# The placed tile against its floorplan rules (pin sides, margins, layers)
+.PHONY: tile-check-floorplan
+tile-check-floorplan:
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_tile_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-		CHECK_STAGE=3_place
+		CHECK_STAGE=$(or $(CHECK_STAGE),3_place)
 
 # ============================================================================
 # Function: the reference model's tests, then the testbench, its coverage and
@@ -119,13 +124,24 @@ clean-tile:
 
 # ============================================================================
 # Every level from a clean checkout to GDS, then a whole sign-off run of each
+# and the project's own checks. Every part runs even when an earlier one
+# fails; the target fails if any part did.
+
+SIGNOFF_CHECKS := signoff-shift-power reset-check tile-check-floorplan array-check-floorplan \
+	scan-check-tile cell-mix-tile scan-check-array cell-mix-array clock-skew flat-timing
 
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
-	signoff run signoff/tile.toml --out $(BUILD)/signoff/tile -j $(NUM_CORES)
 	$(MAKE) array-synth array-floorplan array-place array-cts array-route array-final
-	signoff run signoff/array.toml --out $(BUILD)/signoff/array -j $(NUM_CORES)
+	failed=""; \
+	signoff run signoff/tile.toml --out $(BUILD)/signoff/tile -j $(NUM_CORES) || failed="$$failed signoff-tile"; \
+	signoff run signoff/array.toml --out $(BUILD)/signoff/array -j $(NUM_CORES) || failed="$$failed signoff-array"; \
+	for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every run and check passed"
 
 # Power and IR drop of continuous shift at both levels, each in a configuration
 # of its own on the final databases that the runs above judge

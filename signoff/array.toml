@@ -3,14 +3,16 @@ include = ["signoff/array.limits.toml", "signoff/array_bumps.toml"]
 design = "design.json"
 patience = 3
 
-# The tile's views; -D tile_views=... names others, such as early ones
+# The tile's views; -D tile_views=... names others, such as early ones.
+# -D variant=eco judges the layout of the ECO stage (flow/common/eco.mk).
 [vars]
 tile_views = "build/tile/views"
+variant = "base"
 
 [files]
 synth = "build/array/results/asap7/array/base/1_2_yosys.v"
-odb = "build/array/results/asap7/array/base/6_final.odb"
-gds = "build/array/results/asap7/array/base/6_final.gds"
+odb = "build/array/results/asap7/array/$variant/6_final.odb"
+gds = "build/array/results/asap7/array/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

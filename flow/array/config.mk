@@ -95,8 +95,11 @@ export POST_GLOBAL_ROUTE_TCL = $(ARRAY_FLOW)/post_grt.tcl
 # Routing: signals up to M7, supply up to M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# The detailed router's last iterations over a single violation took the
-# earlier array run past two and a half hours without ending. It stops at
-# 40 iterations here; what is left is repaired by ECO or listed at sign-off.
-export DETAILED_ROUTE_END_ITERATION = 40
+# The detailed router's iterations on the array take 8 to 39 minutes each
+# at 14 threads (the third build: 23,072 violations after iteration 0, 248
+# after iteration 7 at 2 h 41 min, 140 after iteration 10 at 3 h 5 min).
+# It stops after 8 iterations (0 to 7) so that the final stage and a whole
+# sign-off run fit in one session; what is left is repaired by the ECO
+# stage or listed at sign-off.
+export DETAILED_ROUTE_END_ITERATION = 8
 export ARRAY_BUMPS_TOML = $(PROJECT_ROOT)/signoff/array_bumps.toml

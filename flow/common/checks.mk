@@ -26,12 +26,17 @@ cell-mix-tile:
 # Array: shift through the eight tiles' chains and the top's own in the final
 # netlist, and the chain table for the test controller from both chain files.
 
-.PHONY: scan-check-array scan-table
+.PHONY: scan-check-array scan-table cell-mix-array
 scan-check-array:
 	mkdir -p $(CHECKS_WORK)
 	python3 scripts/scan_shift.py --level array $(ARRAY_RESULTS)/6_final.v $(ARRAY_WORK)/scan_chains.txt \
 		--tile-netlist $(TILE_RESULTS)/6_final.v --tile-chains $(TILE_WORK)/scan_chains.txt \
 		--timeout 3600 $(SCAN_SHIFT_ARGS) --work $(CHECKS_WORK)/scan_shift_array 2>&1 | tee $(CHECKS_WORK)/scan_shift_array.log
+
+cell-mix-array:
+	mkdir -p $(CHECKS_WORK)
+	CELL_MIX_ODB=$(ARRAY_RESULTS)/6_final.odb openroad -exit -no_init scripts/cell_mix.tcl 2>&1 \
+		| tee $(CHECKS_WORK)/cell_mix_array.log
 
 scan-table:
 	python3 scripts/scan_chain_table.py $(TILE_WORK)/scan_chains.txt --top-chains $(ARRAY_WORK)/scan_chains.txt \
