@@ -91,6 +91,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(ARRAY_FLOW)/pre_grt.tcl
 # layer, as layer and fraction pairs (set in PRE_GLOBAL_ROUTE_TCL)
 export ARRAY_LAYER_ADJUSTMENTS ?=
 export POST_GLOBAL_ROUTE_TCL = $(ARRAY_FLOW)/post_grt.tcl
+export PRE_FINAL_REPORT_TCL = $(ARRAY_FLOW)/pre_final_report.tcl
 
 # Routing: signals up to M7, supply up to M9
 export MIN_ROUTING_LAYER = M2
