@@ -57,3 +57,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop of the top for a scan flip-flop before placement and stitches the top's chains after global placement; the RTL leaves the top's scan inputs open and ties its scan outputs low"
+
+# In func the scan inputs carry nothing: scan_en is held at 0 by case
+# analysis, so no flip-flop in a tile takes its SI, and the SDC declares
+# paths from these ports false. They are timed against scan_clk in shift.
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_tile_r*c*.scan_in"]
+reason = "scan inputs of the tiles' chains, read only in shift mode (scan_en = 0 in func, so no SI is captured); shift mode times them against scan_clk"
