@@ -112,3 +112,19 @@ extraction. Area is the cell area without fill and taps.
      - 
      - 140 after iteration 10
      - 
+   * - Array, strip rebalanced at global route
+     - Detailed route, 9 iterations (0 to 8)
+     - 
+     - 
+     - 
+     - 
+     - 207
+     - 
+   * - Array, strip rebalanced at global route
+     - Final, sign-off's extraction (``func``; hold in ``shift`` at FF -44.5)
+     - -96.2
+     - -0.26
+     - -17.5
+     - 0
+     - 195 (sign-off routing)
+     - 4,172 (top's own cells)

@@ -21,23 +21,24 @@ workload's mapping are in `doc/`. The run records are in `runs/`.
 
 Figures are from the runs named in the last column, whose records are in
 `runs/`. Tile figures come from the whole sign-off runs of the routed tile
-and the project's scripts on it; array figures from the flow at placement or
-global route, since the array has no final database yet.
+and the project's scripts on it; array figures from the first whole sign-off
+run of the routed array and the project's scripts on its final netlist
+(`array_final`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array -0.6 ps at global route (flow estimate) | `array_final` |
-| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array -21.9 ps at FF at global route (flow estimate, shift paths into SI pins) | `array_final` |
+| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array -96.2 ps at SS (6 endpoints, sign-off) | `array_final` |
+| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array -17.5 ps at FF in `func`, -44.5 ps at FF and -58.3 ps at SS in `shift` (sign-off) | `array_final` |
 | Input pixels per cycle at II = 1 | >= 8 | 8.0 | bench `workload` |
 | MACs per cycle at II = 1 | >= 32 | 32.0 (29 reach an output pixel) | bench `workload` |
 | Tile static IR drop (workload) | <= 0.5% | 0.071% | `tile_signoff` |
-| Array static IR drop | <= 1.9% | 0.83% VDD, 1.42% VSS at global route, estimated power, older tile | `array_placement` (earlier run) |
-| Shift-mode IR drop | <= 2.4% in total | not measured | open |
-| Core-clock skew over all registers | <= 100 ps | tile alone 40.6 ps at SS (`flat_sta.py skew`); array 85.4 ps at SS, 73.6 ps at FF at global route (flow's figure), flat script not yet run on it | `flat_timing`, `array_final` |
-| SLVT share | <= 35% of cells | tile 30.60% (`make cell-mix-tile`) | `array_route` |
-| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers, `make cell-mix-tile`) | `array_route` |
+| Array static IR drop | <= 1.9% | not met: VDD 1.95%, VSS 2.85% with the workload, in the strip's southwest corner | `array_final` |
+| Shift-mode IR drop | <= 2.4% in total | array 1.44% VDD, 1.78% VSS; tile 0.024% | `array_final`, `shift_power` |
+| Core-clock skew over all registers | <= 100 ps | not met: flat 146.3 ps at SS, 117.6 ps at TT, 98.5 ps at FF on the routed array (`make clock-skew`); tile alone 40.6 ps at SS | `array_final`, `flat_timing` |
+| SLVT share | <= 35% of cells | tile 30.60%, array's own cells 20.96% (`make cell-mix-tile`, `cell-mix-array`) | `array_route`, `array_final` |
+| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers), array's own cells 4.49% (2,568) | `array_route`, `array_final` |
 | Scan chain balance | within 10% | 952 to 957 flops in all 37 chains | `array_placement` |
-| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`); at the second array build's tree stage the 32 tile chains pass and the top's five read X at `scan_out`; the stitch is fixed in the third build, which has no final netlist yet | `array_route` |
+| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) and on the routed array's, all 37 chains (`make scan-check-array`) | `array_route`, `array_final` |
 | No control output unknown after reset | Icarus, four-state | passes (`make reset-check`) | |
 | Tile starting utilization | 58% | 57.6% at the floorplan | `tile_routed` |
 | Channels between tiles | <= 10 um | 9.936 and 8.640 um | `array_placement` |
@@ -45,6 +46,7 @@ global route, since the array has no final database yet.
 | Top's own instances | about 15,000 | 21,458 synthesized, 23,025 placed | `top_synthesis` |
 | Tile placed WNS at SS | >= -50 ps | +25.7 ps | `tile_routed` |
 | DRC and LVS, tile | clean | clean | `tile_signoff` |
+| DRC and LVS, array | clean | not met: 16 DRC markers and 24 shorts, all in the strip's southwest corner; 195 router-rule violations | `array_final` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100% | `tile_signoff` |
 
 The figures come from the RTL of commit 6fb5f72, which later commits leave
@@ -59,9 +61,21 @@ or padded.
 The design is not signed off. The tile is routed, and its whole `signoff
 run` gives SIGNOFF PASS (27 checks passed, `runs/tile_signoff.rst`), with
 power and IR drop judged for the functional workload only.
-The array is placed on the routed tile with its own scan chains; its clock
-tree, routing, GDS and whole sign-off run are not finished. Every open item
-stands in `signoff/pending` with its figure.
+The array is routed, has a final database and GDS with the tile's GDS
+merged, and has had its first whole `signoff run` (`runs/array_final.rst`):
+SIGNOFF FAIL, with 18 checks passed. What fails is listed in
+`signoff/pending` with its figure: route violations, DRC markers and LVS
+shorts, all in the strip's southwest corner, where the input stream's hold
+and input buffers crowd its 132 pins; setup -96.2 ps at SS on 6 endpoints
+and hold misses of up to 58.3 ps in `shift`; slew over the limit on 98 pins
+and on 3 clock pins; no buffer on the `clk` port; IR drop 2.85% on VSS in
+the same corner; and a flat core-clock skew of 146.3 ps at SS, measured on
+extracted wires after the strip had been balanced to 85.4 ps on the global
+router's estimate. Five checks of that run failed for reasons now mended,
+with no whole run since: crossings, on the scan inputs' paths into the
+tiles, now listed as a static crossing in func (a crossings-only run then
+passed), and placement, power, levels and record, whose own items passed
+but whose pending rows no longer applied and are removed.
 
 The RTL is frozen at commit 0e0835c. The frozen tile is 83.808 x 84.240 um
 (7,060 um2) and the array's bounding box 291.168 x 302.400 um (88,049 um2,
@@ -71,19 +85,7 @@ section. Coverage is part of the test command from freeze on.
 The tile, rebuilt from an empty build folder, passes its whole sign-off run
 again with the same figures, and flat timing of the tile alone by the
 project's script equals its sign-off slack in both modes at all three
-corners (`runs/flat_timing.rst`). The array was built a third time from
-global placement with the scan stitch fix (`runs/array_final.rst`). After
-the flow's global route its strip and tile trunks are balanced again on the
-router's wires, which brought the flat core-clock skew at global route from
-102.8 ps (160.5 ps in the earlier build) to 85.4 ps at SS, against 100 ps,
-and setup WNS to -0.6 ps, and left
-hold misses of up to 21.9 ps on shift paths in the strip for the ECO stage.
-Its detailed route had 140 violations after eleven iterations (about 3 h 5
-min at 14 threads) and was stopped, so the array still has no final
-database, GDS or sign-off run. Not yet run or not yet met: the array's final
-stage, GDS and whole sign-off run in both modes, flat timing and flat skew
-of the array, the scan shift simulation on its final netlist, and its shift
-power and IR drop.
+corners (`runs/flat_timing.rst`).
 
 ## Building and testing
 
@@ -110,7 +112,8 @@ Other targets:
 | `make tile-abstract` | Tile from RTL to GDS and its views for the array (LEF, Liberty per corner, netlist, SPEF) |
 | `make array-place`, `array-cts`, `array-route`, `array-final` | Array stages on the tile's views |
 | `make model-test` | The reference model's own tests and a check that the vectors are current |
-| `make signoff` | Every level from a clean checkout to GDS, then a whole `signoff run` at each level |
+| `make signoff` | Every level from a clean checkout to GDS, a whole `signoff run` at each level, then shift power and IR, the reset simulation, both floorplan checks, scan shift and cell mix at both levels, flat skew and flat timing; every part runs and the target fails if any did |
+| `make array-eco` | Timing ECO on the array's routed database (repair, incremental route, final stage) in the flow variant `eco` |
 
 Results go to `build/`, which is never committed. The vectors in
 `tests/cases` are generated by `tests/gen_cases.py` from the programs beside
