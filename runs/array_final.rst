@@ -156,7 +156,10 @@ already did. The stage was then run again; the flow took the failed
 report's log as done, so it went on to the GDS merge (``6_final.gds``, with
 the tile's GDS merged) without repeating the report. The flow's own final
 report with the hook has therefore not run yet; the database, netlist and
-SPEF are the ones written before the report's IR step.
+SPEF are the ones written before the report's IR step. A separate OpenROAD
+session on ``6_final.odb`` with the platform's RC, the hook and one Liberty
+file ran ``analyze_power_grid -net VSS`` to the end without PSM-0021; it
+loaded no power, so its drop figure means nothing and is not used.
 
 ``runs/pictures/array_final.png`` is the final database's cells without the
 grid (flow/array/picture.tcl).
@@ -217,7 +220,10 @@ Project checks on the final netlist
 - Scan shift (``make scan-check-array``, Icarus, about 24 minutes): SCAN
   SHIFT PASS, 37 chains, 1,157 shift cycles; every tile chain and the top's
   five chains (952 to 957 flip-flops each) shift their pattern to
-  ``scan_out``.
+  ``scan_out``. The same check with ``SCAN_SHIFT_ARGS="--break 34:500"``
+  (the SI of ``u_stream_output/stage5_results[8]``, position 500 of the
+  top's chain 34, cut in the simulated copy) gave SCAN SHIFT FAIL with
+  14,795 mismatches, every one on chain 34.
 - Cell mix (``make cell-mix-array``): 27,910 cells, 4,172.3 um2; hold
   buffers 2,568, 187.2 um2, 4.49% of cell area (limit 8%); SLVT 5,849 cells,
   20.96% (limit 35%). CELL MIX PASS.
