@@ -246,6 +246,30 @@ Project checks on the final netlist
   49 ps. The rebalance at global route was judged on the router's
   parasitics, which do not hold after detailed routing.
 
+Flat timing (``make flat-timing FLAT_THREADS=4``, sta with every tile
+copy's netlist and SPEF and the top's, about 46 minutes): FLAT TIMING FAIL.
+
+.. code-block:: text
+
+   mode   corner   setup WNS  failing  hold WNS  failing   (ps)
+   func   slow      -287.1       54     -14.4        7
+   func   fast        +3.6        0     -17.5       88
+   func   typical   -116.7        6     -16.1       14
+   shift  slow     +1218.7        0     -31.6       11
+   shift  fast     +1506.7        0     -42.3       98
+   shift  typical  +1387.3        0     -35.2       18
+   func slow worst: u_config_decoder/cfg_data[42] to
+                    u_tile_r2c1/cfg_data_q[42] (strip to tile), 45 endpoints
+
+Sign-off with the tile's Liberty views gave -96.2 ps for the same mode and
+corner. The flat path ends on the register inside the far northwest tile
+(``u_tile_r2c1``), at the end of the longest configuration wires from the
+strip, the same kind of long nets that break the slew limit at the top
+(worst 471.5 ps). Why the view reads 191 ps better than the flat netlist
+on these paths was not traced in this run; a slow edge into the tile that
+the view's tables do not reach is one candidate. Hold across the boundary
+agrees with sign-off within a few ps.
+
 ECO trial
 ---------
 

@@ -27,7 +27,7 @@ run of the routed array and the project's scripts on its final netlist
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array -96.2 ps at SS (6 endpoints, sign-off) | `array_final` |
+| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array -96.2 ps at SS (6 endpoints, sign-off with the tile's views), -287.1 ps flat (`make flat-timing`) | `array_final` |
 | Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array -17.5 ps at FF in `func`, -44.5 ps at FF and -58.3 ps at SS in `shift` (sign-off) | `array_final` |
 | Input pixels per cycle at II = 1 | >= 8 | 8.0 | bench `workload` |
 | MACs per cycle at II = 1 | >= 32 | 32.0 (29 reach an output pixel) | bench `workload` |
