@@ -22,6 +22,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 set_load 6 [get_ports m_axis_*]
 
+# Slew limit on every pin. The tile's views carry none on their inputs, and
+# with only the kit's limit a configuration broadcast reached a tile pin at
+# 1.71 ns (flat timing of the first routed array).
+set_max_transition 320 [current_design]
+
 # Port budgets count from the registers' mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]

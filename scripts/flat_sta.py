@@ -168,6 +168,7 @@ def timing(arguments, out):
     failures = []
     rows = []
     boundary = []
+    slews = []
     comparison = []
     runs = []
     for mode in arguments.modes:
@@ -182,7 +183,7 @@ def timing(arguments, out):
 
             figures = {key: number(entries, key, summary) for key in (
                 "setup_wns", "setup_tns", "setup_violations", "hold_wns", "hold_tns", "hold_violations",
-                "unannotated_nets", "partial_nets", "unclocked_registers", "registers")}
+                "unannotated_nets", "partial_nets", "unclocked_registers", "registers", "max_slew_violations")}
             rows.append(f"| {mode} | {corner} | {figures['setup_wns']:.1f} | {figures['setup_tns']:.1f} | {figures['setup_violations']:.0f} "
                         f"| {figures['hold_wns']:.1f} | {figures['hold_tns']:.1f} | {figures['hold_violations']:.0f} "
                         f"| {figures['unannotated_nets']:.0f} + {figures['partial_nets']:.0f} | {figures['unclocked_registers']:.0f} of {figures['registers']:.0f} |")
@@ -195,6 +196,18 @@ def timing(arguments, out):
             for check in ("setup", "hold"):
                 if figures[f"{check}_wns"] < 0:
                     failures.append(f"{tag}: {check} WNS {figures[f'{check}_wns']:.1f} ps, {figures[f'{check}_violations']:.0f} endpoints")
+
+            try:
+                pins = [(where, pin, float(slew), float(limit)) for where, pin, slew, limit in entries["max_slew_pin"]]
+            except (KeyError, ValueError):
+                raise CheckFailure(f"{summary}: no or unparsed max_slew_pin lines")
+            over = figures["max_slew_violations"]
+            for index, (where, pin, slew, limit) in enumerate(pins):
+                count = f"{over:.0f}" if index == 0 else ""
+                slews.append(f"| {mode} | {corner} | {count} | {where} | {pin} | {slew:.1f} | {limit:.1f} |")
+            if over:
+                where, pin, slew, limit = pins[0]
+                failures.append(f"{tag}: {over:.0f} pins over their max slew, worst {pin} at {slew:.1f} ps against {limit:.1f} ps")
 
             worst = {}
             for check in ("setup", "hold"):
@@ -233,6 +246,12 @@ def timing(arguments, out):
         "| Mode | Corner | Setup WNS | Setup TNS | Setup failing | Hold WNS | Hold TNS | Hold failing | Unannotated + partial nets | Registers without clock |",
         "|---|---|---|---|---|---|---|---|---|---|",
         *rows,
+        "",
+        "Pins over their max slew (the Liberty limit, at most 320 ps), with the worst pins:",
+        "",
+        "| Mode | Corner | Pins over | Level | Pin | Slew | Limit |",
+        "|---|---|---|---|---|---|---|",
+        *slews,
         "",
     ]
     if arguments.level == "array":

@@ -96,6 +96,10 @@ elapsed "design and parasitics read"
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# The kit's slew limit holds on every pin and port, whatever the SDC sets.
+# The Liberty limits still apply where they are lower.
+set_max_transition 320 [current_design]
 elapsed "constraints read"
 
 # The clock edge that each register's cell acts on, from its Liberty arcs
@@ -192,6 +196,45 @@ foreach {check side} {setup max hold min} {
     emit ${check}_violations [sta::endpoint_violation_count $side]
 }
 elapsed "slack found"
+
+# Max slew over the flat design. A tile's Liberty view hides the slew at the
+# first cell behind each of its input ports, so only this run sees it.
+proc slew_report {options} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -no_line_splits -digits 1 {*}$options
+    set rows {}
+    foreach line [split [sta::redirect_string_end] \n] {
+        if {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+-?[\d.]+ \((VIOLATED|MET)\)$} $line -> pin limit slew]} {
+            lappend rows [list $pin $slew $limit]
+        } elseif {$line ni {"" "max slew"} && ![regexp {^(Pin\s+Limit\s+Slew\s+Slack|-+)$} $line]} {
+            flat_fail "unparsed line in the max-slew report: $line"
+        }
+    }
+    return $rows
+}
+
+set violators [slew_report -violators]
+set count [sta::max_slew_violation_count]
+if {[llength $violators] != $count} { flat_fail "the max-slew report lists [llength $violators] violators, not $count" }
+sta::redirect_file_begin $out/max_slew.rpt
+report_check_types -max_slew -violators -no_line_splits -digits 1
+sta::redirect_file_end
+
+set worst [slew_report {-max_count 5}]
+if {![llength $worst]} { flat_fail "the max-slew report lists no pin" }
+emit max_slew_violations $count
+foreach row $worst {
+    lassign $row pin slew limit
+    if {![string match */* $pin]} {
+        set where port
+    } elseif {$level eq "array" && ![string match u_tile_* $pin]} {
+        set where strip
+    } else {
+        set where tile
+    }
+    emit max_slew_pin $where $pin $slew $limit
+}
+elapsed "max slew checked"
 
 # Worst paths by where they start and end: a tile copy, the strip or a port.
 # Boundary paths are those whose two ends lie in different places.
