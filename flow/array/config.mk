@@ -63,6 +63,13 @@ export PLACE_DENSITY ?= 0.70
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Repair margins. Slew: 98 pins were over the 320 ps limit at SS after
+# routing with no margin, on the input stream's entry lines and the scan
+# enable's fanout (runs: array_final). Setup: the worst path read -0.6 ps at
+# global route and -96.2 ps at sign-off in that build.
+export SLEW_MARGIN = 20
+export SETUP_SLACK_MARGIN = 20
+
 # Scan: the tiles' 32 chains come first, the top's own five follow them
 export TILE_SCAN_CHAIN_TOTAL = 32
 export TOP_SCAN_CHAINS = 5

@@ -50,8 +50,15 @@ set south [pin_tracks M5 x $skip]
 set west [pin_tracks M4 y]
 set pitch [expr {6 * 0.048}]
 
-# Input stream, from the southwest corner up
-pin_run $west M4 west 2.0 $pitch [concat s_axis_tready s_axis_tvalid s_axis_tlast s_axis_tuser [bus s_axis_tdata 0 127]]
+# Input stream, up the west edge from 3 um above the southwest corner, at
+# ten tracks a pin (0.48 um, 63 um in all, below the bottom tile's north
+# edge at 108 um). At six tracks a pin from 2 um up, the 132 pins, their
+# input buffers and the hold buffers of the capture registers filled a
+# 20 x 10 um patch at the corner with 1,272 cells; 187 of the 195 routing
+# violations, all 16 DRC markers and the worst VSS drop of that build sat
+# there (runs: array_final).
+set stream_pitch [expr {10 * 0.048}]
+pin_run $west M4 west 3.0 $stream_pitch [concat s_axis_tready s_axis_tvalid s_axis_tlast s_axis_tuser [bus s_axis_tdata 0 127]]
 
 # Clock entry, reset and mode pins at the middle, a strap pitch apart
 pin_run $south M5 south [expr {$middle - 2 * 2.16}] 2.16 {scan_en rst_n clk scan_clk test_mode}
