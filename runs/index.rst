@@ -128,3 +128,19 @@ extraction. Area is the cell area without fill and taps.
      - 0
      - 195 (sign-off routing)
      - 4,172 (top's own cells)
+   * - Array rebuild, 320 ps slew limit (``array_rebuild``)
+     - Clock tree
+     - +20.0
+     - 0.00
+     - +2.2
+     - 
+     - 
+     - 4,182 (top's own cells)
+   * - Array rebuild, 320 ps slew limit
+     - Global route (stopped, overflow not removed)
+     - 
+     - 
+     - 
+     - 10,061 gcells after 3 extra iterations (probe)
+     - 
+     - 

@@ -77,6 +77,17 @@ tiles, now listed as a static crossing in func (a crossings-only run then
 passed), and placement, power, levels and record, whose own items passed
 but whose pending rows no longer applied and are removed.
 
+That layout also hides a slew fault from sign-off. The tile's views carry no
+slew limit on their inputs, and configuration broadcasts reach tile pins at
+up to 1.71 ns, which is why flat setup reads -287.1 ps against sign-off's
+-96.2 ps. Both array SDCs now set a 320 ps limit on every pin, and flat
+timing fails on max slew. The flow changes that follow from the first
+build (the limit, spread `s_axis_` pins, a `clk` port buffer, delay cells
+for hold, repeaters on long output ports) were judged up to the clock tree,
+where setup read +20.0 ps and hold +2.2 ps. The rebuild's global route did
+not remove its overflow and was stopped, so no layout has them yet
+(`runs/array_rebuild.rst`).
+
 The RTL is frozen at commit 0e0835c. The frozen tile is 83.808 x 84.240 um
 (7,060 um2) and the array's bounding box 291.168 x 302.400 um (88,049 um2,
 79,342 um2 without the notch), derived in the specification's Floorplan
