@@ -1,11 +1,12 @@
-Array rebuild: slew limit, pins and hold cells, stopped at global route
-=======================================================================
+Array rebuild: slew limit, pins, hold cells and router capacity
+==============================================================
 
 This rebuild of the array started from synthesis after three findings from
-the first routed array (``array_final``, ``flat_timing``). It reached the
-clock tree and was stopped in its first global route, which did not remove
-its overflow. Nothing of it is routed, and the routed database of the first
-build stays the one that the sign-off records describe.
+the first routed array (``array_final``, ``flat_timing``). Its first global
+route, with the platform's layer adjustment of 0.25, did not remove its
+overflow and was stopped. With an adjustment of 0.10 on M2 to M6 it
+converged, and the rebuild went on to detailed routing from that global
+route.
 
 Cause
 -----
@@ -76,13 +77,70 @@ iteration table counted over 1,000 insertions across its passes, and the
 stage figures count 139 hold cells. Which of these is the count is not
 settled.
 
-Global route did not converge. The first global route (inside the trunk
-retrim before the flow's own) ran 30 extra iterations and then dropped
-non-default rules on clock nets and started again. A probe with three
-extra iterations left 10,061 congested gcells, reported as horizontal
-congestion and spread over the die. The densest 25 um bins lie over tiles,
-where only the layers above the tiles' own are free: x 25 to 50, y 125 to
-200 um (over ``u_tile_r1c0``) and x 225 to 275, y 25 to 100 um (over
-``u_tile_r0c2``). The cause is not yet found. The 1,377 repair buffers of
-the slew limit and the port repeaters are the changes that add wiring, and
-the probe's report (per gcell, with the nets) is where to start.
+Global route
+------------
+
+With the platform's adjustment of 0.25 on every layer, global route did
+not converge. The first global route (inside the trunk retrim before the
+flow's own) ran 30 extra iterations, then dropped non-default rules on
+clock nets one at a time and started again; it was stopped after 2 h 44 min.
+
+Probes on the clock-tree database (pin access, the port repeaters, then
+global route with 30 extra iterations and a congestion report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Overflow left
+     - Where
+   * - 0.25, 3 extra iterations
+     - 75,432 (M3 50,905, M5 23,532)
+     - spread over the die; the report lists 61 gcells as horizontal and
+       stops at 10,000 vertical ones
+   * - 0.25, 30 extra iterations, clock NDRs cleared
+     - 837 (801 in the report's gcells)
+     - the channel between tile rows 0 and 1 (y 100 to 125 um), at x 10 to
+       20 um and x 70 to 95 um
+   * - same, without the port repeaters
+     - 602
+     - the same two spots
+   * - 0.15 on M2 to M6, 30 extra iterations
+     - not converged (went on to drop NDRs)
+     -
+   * - 0.10 on M2 to M6, 30 extra iterations
+     - 0 after 10 iterations, 1 min 47 s
+     -
+
+The tiles' abstract blocks M1 to M6, so every horizontal wire of the top
+runs in the strip or in the 9 um channels between tile rows, and the
+stream input's entry lines are placed along the channel between rows 0 and
+1 (about 352 um2 of cells in x 0 to 100 um, y 105 to 120 um, against 331
+um2 in the first build, with 124 BUFx16f against 30 there from the slew
+repair). The first build's global route had converged after 7 extra
+iterations with 0.25. The port repeaters are not the cause: without them
+the overflow is smaller but stays in the same spots.
+
+The array flow now sets 0.10 on M2 to M6 (M7 keeps 0.25). The detailed
+router gets less reserve in those channels; its leftover violations are in
+the detailed-route record below.
+
+At the end of the global-route stage (flow estimate, the router's
+parasitics, flow SDC):
+
+.. code-block:: text
+
+   overflow: 0 (both global routes of the stage)
+   setup slow: wns 3.0 ps tns 0.0 ps
+   hold fast: wns -18.3 ps tns -74.4 ps   (u_stream_output stage5_results SI pins)
+   hold slow: wns -15.0 ps tns -21.6 ps
+   clock: flat skew 94.0 ps at slow, 83.5 ps at fast
+   top_cells 27415, top_area_um2 4317.7, strip_utilization_pct 61.3
+
+Hold is left as it stands after the clock's last balancing on the
+router's wires; the flow does not repair it again there (see the array
+flow's post-global-route hook).
+
+.. figure:: pictures/array_rebuild_grt.png
+
+   The rebuild's cells at global route (picture from flow/array/picture.tcl).

@@ -137,10 +137,10 @@ extraction. Area is the cell area without fill and taps.
      - 
      - 4,182 (top's own cells)
    * - Array rebuild, 320 ps slew limit
-     - Global route (stopped, overflow not removed)
+     - Global route, layer adjustment 0.10 on M2 to M6
+     - +3.0
+     - 0.00
+     - -18.3
+     - 0
      - 
-     - 
-     - 
-     - 10,061 gcells after 3 extra iterations (probe)
-     - 
-     - 
+     - 4,318 (top's own cells)

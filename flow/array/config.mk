@@ -95,8 +95,14 @@ export POST_CTS_TCL = $(ARRAY_FLOW)/post_cts.tcl
 export SKIP_BUFFER_REMOVAL = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ARRAY_FLOW)/pre_grt.tcl
 # Layer adjustments of the global router over the platform's 0.25 on every
-# layer, as layer and fraction pairs (set in PRE_GLOBAL_ROUTE_TCL)
-export ARRAY_LAYER_ADJUSTMENTS ?=
+# layer, as layer and fraction pairs (set in PRE_GLOBAL_ROUTE_TCL). The tiles
+# block M1 to M6, so every horizontal wire of the top runs in the strip or in
+# the 9 um channels between tile rows. With 0.25 the rebuild's global route
+# kept 602 to 837 overflowed tracks after 30 extra iterations, nearly all in
+# the channel between rows 0 and 1 over u_tile_r0c0 (x 10 to 20 um and 70 to
+# 95 um), and with 0.15 it had not converged after 30 either; with 0.10 on
+# M2 to M6 it converged after 10 (probes on the rebuild's clock-tree database).
+export ARRAY_LAYER_ADJUSTMENTS ?= M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10
 export POST_GLOBAL_ROUTE_TCL = $(ARRAY_FLOW)/post_grt.tcl
 export PRE_FINAL_REPORT_TCL = $(ARRAY_FLOW)/pre_final_report.tcl
 

@@ -84,9 +84,11 @@ up to 1.71 ns, which is why flat setup reads -287.1 ps against sign-off's
 timing fails on max slew. The flow changes that follow from the first
 build (the limit, spread `s_axis_` pins, a `clk` port buffer, delay cells
 for hold, repeaters on long output ports) were judged up to the clock tree,
-where setup read +20.0 ps and hold +2.2 ps. The rebuild's global route did
-not remove its overflow and was stopped, so no layout has them yet
-(`runs/array_rebuild.rst`).
+where setup read +20.0 ps and hold +2.2 ps. The rebuild's global route
+converged only with the router's layer adjustment lowered from 0.25 to 0.10
+on M2 to M6, since the tiles leave the top no horizontal layer over them
+and the channel between tile rows 0 and 1 stayed overflowed; at its end
+setup read +3.0 ps and hold -18.3 ps (`runs/array_rebuild.rst`).
 
 The RTL is frozen at commit 0e0835c. The frozen tile is 83.808 x 84.240 um
 (7,060 um2) and the array's bounding box 291.168 x 302.400 um (88,049 um2,
