@@ -50,13 +50,16 @@ FLAT_TOP_SPEF ?= $(BUILD)/array/results/asap7/array/base/6_final.spef
 FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/array
 FLAT_TILE_SIGNOFF ?= $(BUILD)/signoff/tile
 FLAT_THREADS ?= 4
+# More arguments of scripts/flat_sta.py, e.g. --modes func --corners slow for
+# a subset of the sessions
+FLAT_EXTRA ?=
 FLAT_STAGE = $(basename $(notdir $(FLAT_TOP_NETLIST)))
 flat_libs = "$$($(TILE_ORFS) print-$(1) | sed -n 's/^$(1): //p')"
 FLAT_ARGS = --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) --top-signoff $(FLAT_TOP_SIGNOFF) \
 	--tile-netlist $(TILE_RESULTS)/6_final.v --tile-spef $(TILE_WORK)/views/cgra_tile.spef \
 	--tile-signoff $(FLAT_TILE_SIGNOFF) --threads $(FLAT_THREADS) \
 	--libs slow=$(call flat_libs,WC_NLDM_LIB_FILES) --libs fast=$(call flat_libs,BC_NLDM_LIB_FILES) \
-	--libs typical=$(call flat_libs,TC_NLDM_LIB_FILES)
+	--libs typical=$(call flat_libs,TC_NLDM_LIB_FILES) $(FLAT_EXTRA)
 
 .PHONY: flat-timing clock-skew
 flat-timing:
