@@ -144,3 +144,41 @@ flow's post-global-route hook).
 .. figure:: pictures/array_rebuild_grt.png
 
    The rebuild's cells at global route (picture from flow/array/picture.tcl).
+
+Detailed route
+--------------
+
+``make array-route ARRAY_CORES=14`` from the global-route database above,
+with the flow's DETAILED_ROUTE_END_ITERATION of 8, which runs iterations 0
+to 8. From the router's log
+(elapsed time of each iteration at 14 threads):
+
+.. code-block:: text
+
+   iteration  violations  elapsed
+   0          30,314      31 min 27 s
+   1          10,728      42 min 22 s
+   2           8,770      42 min 00 s
+   3           1,988      41 min 38 s
+   4             984      32 min 23 s
+   5             655      24 min 22 s
+   6             477      25 min 20 s
+   7             313      18 min 30 s
+
+The first routed build had 23,072, 6,884, 5,654, 1,272, 567 and 413 after
+iterations 0 to 5 with the platform's 0.25: the lower layer adjustment
+gives the detailed router more to mend, and each iteration took longer.
+
+The router's report after iteration 5 (655 violations) places them in the
+strip at y 10 to 20 um: 266 at x 120 to 140 um, 176 at x 60 to 80 um and
+most of the rest between them, with 46 in the channel between tile rows 0
+and 1 at x 20 to 60 um, y 110 to 120 um. None are left in the strip's
+southwest corner beside the ``s_axis_`` pins, where the first build's 187
+of 195 lay. By type: 257 end-of-line keep-out, 141 shorts, 100 metal
+spacing, 66 end-of-line spacing, 52 cut spacing.
+
+Iteration 8, the cap's last, was running when this record was written;
+the final stage, the project's checks and a whole sign-off run of the
+rebuild have not been run. Until they are, the sign-off records
+(``array_final``, ``flat_timing``) and signoff/pending describe the first
+routed build.

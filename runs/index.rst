@@ -144,3 +144,11 @@ extraction. Area is the cell area without fill and taps.
      - 0
      - 
      - 4,318 (top's own cells)
+   * - Array rebuild, 320 ps slew limit
+     - Detailed route, after iteration 7 (router's count)
+     - 
+     - 
+     - 
+     - 
+     - 313
+     - 

@@ -112,8 +112,10 @@ export MAX_ROUTING_LAYER = M7
 # The detailed router's iterations on the array take 8 to 39 minutes each
 # at 14 threads (the third build: 23,072 violations after iteration 0, 248
 # after iteration 7 at 2 h 41 min, 140 after iteration 10 at 3 h 5 min).
-# It stops after 8 iterations (0 to 7) so that the final stage and a whole
-# sign-off run fit in one session; what is left is repaired by the ECO
-# stage or listed at sign-off.
+# With the cap of 8 the router runs iterations 0 to 8 (nine), so that the
+# final stage and a whole sign-off run were meant to fit in one session;
+# what is left is repaired by the ECO stage or listed at sign-off. With the
+# layer adjustment of 0.10 (the rebuild) iterations 0 to 7 took 4 h 18 min
+# and left 313 violations.
 export DETAILED_ROUTE_END_ITERATION = 8
 export ARRAY_BUMPS_TOML = $(PROJECT_ROOT)/signoff/array_bumps.toml
