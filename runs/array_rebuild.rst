@@ -164,6 +164,7 @@ to 8. From the router's log
    5             655      24 min 22 s
    6             477      25 min 20 s
    7             313      18 min 30 s
+   8             131      about 16 min
 
 The first routed build had 23,072, 6,884, 5,654, 1,272, 567 and 413 after
 iterations 0 to 5 with the platform's 0.25: the lower layer adjustment
@@ -177,8 +178,8 @@ southwest corner beside the ``s_axis_`` pins, where the first build's 187
 of 195 lay. By type: 257 end-of-line keep-out, 141 shorts, 100 metal
 spacing, 66 end-of-line spacing, 52 cut spacing.
 
-Iteration 8, the cap's last, was running when this record was written;
-the final stage, the project's checks and a whole sign-off run of the
-rebuild have not been run. Until they are, the sign-off records
-(``array_final``, ``flat_timing``) and signoff/pending describe the first
-routed build.
+The route stage ended with 131 violations in the router's count (the
+first build: 207) and wrote 5_route.odb. The final stage, the project's
+checks and a whole sign-off run of the rebuild have not been run. Until
+they are, the sign-off records (``array_final``, ``flat_timing``) and
+signoff/pending describe the first routed build.

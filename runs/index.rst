@@ -145,10 +145,10 @@ extraction. Area is the cell area without fill and taps.
      - 
      - 4,318 (top's own cells)
    * - Array rebuild, 320 ps slew limit
-     - Detailed route, after iteration 7 (router's count)
+     - Detailed route, after iteration 8 (router's count)
      - 
      - 
      - 
      - 
-     - 313
+     - 131
      - 

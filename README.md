@@ -88,9 +88,9 @@ where setup read +20.0 ps and hold +2.2 ps. The rebuild's global route
 converged only with the router's layer adjustment lowered from 0.25 to 0.10
 on M2 to M6, since the tiles leave the top no horizontal layer over them
 and the channel between tile rows 0 and 1 stayed overflowed; at its end
-setup read +3.0 ps and hold -18.3 ps. Its detailed route left 313
-violations after iteration 7 (the first build: 248), in the strip at
-y 10 to 20 um rather than beside the `s_axis_` pins. The rebuild has no
+setup read +3.0 ps and hold -18.3 ps. Its detailed route ended with
+131 violations in the router's count (the first build: 207), in the strip
+at y 10 to 20 um rather than beside the `s_axis_` pins. The rebuild has no
 final stage and no sign-off run yet, so the sign-off records and
 signoff/pending still describe the first build (`runs/array_rebuild.rst`).
 
