@@ -176,3 +176,19 @@ extraction. Area is the cell area without fill and taps.
      - 
      - 5,825 after iteration 2
      - 
+   * - Array, clock branches to the channels (``array_channel_clock``)
+     - Clock tree, on ``array_open_m6``'s placement
+     - +22.3
+     - 0.00
+     - +4.7
+     - 
+     - 
+     - 4,102 (top's own cells)
+   * - Array, clock branches to the channels
+     - Global route, flat skew 74.7 / 73.0 ps at slow / fast
+     - +32.2
+     - 0.00
+     - +10.0
+     - 0
+     - 
+     - 4,197 (top's own cells)

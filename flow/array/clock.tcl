@@ -23,7 +23,8 @@
 # round the tiles take up to twice the delay that placement estimates.
 #
 #   array_clock_detach     before clock_tree_synthesis
-#   array_clock_balance    after it, ahead of the trunks
+#   array_clock_channels   after it: branches to the cells above the strip
+#   array_clock_balance    then, ahead of the trunks
 #   array_clock_trunks     then, ahead of timing repair
 #   array_clock_trace PIN  the stages from a mux to PIN, with their arrivals
 #   array_clock_skew       core-clock skew over the strip and the tiles' registers
@@ -49,6 +50,30 @@ proc array_root_of {mux} {
         if {[$term isInputSignal] && [string match *[array_root $mux]* [[$term getInst] getName]]} { return [$term getInst] }
     }
     return NULL
+}
+
+# Middle of each channel between tile rows, by the row above it
+proc array_channel_centres {} {
+    set centres {}
+    foreach row {1 2} {
+        set below [expr {[lindex [dict get $::array_sites u_tile_r[expr {$row - 1}]c0] 1] + $::array_tile_h}]
+        set above [lindex [dict get $::array_sites u_tile_r${row}c0] 1]
+        dict set centres $row [expr {($below + $above) / 2.0}]
+    }
+    return $centres
+}
+
+# The channel nearest to a height in um, or 0 when the strip's top is nearer
+proc array_channel_band {y} {
+    set band 0
+    set best [expr {abs($y - $::array_strip)}]
+    dict for {row centre} [array_channel_centres] {
+        if {abs($y - $centre) < $best} {
+            set best [expr {abs($y - $centre)}]
+            set band $row
+        }
+    }
+    return $band
 }
 
 proc array_driver {net} {
@@ -98,6 +123,27 @@ proc array_clock_detach {} {
         $pin disconnect
     }
 
+    # Registers and clock gates placed nearer a channel between tile rows than
+    # the strip (the input stream's entry lines and their gates lie in the
+    # channel between rows 0 and 1) leave the tree as well. With them on it,
+    # the builder put the strip's upper buffers in that channel, and the
+    # router took their nets round u_tile_r0c0 down the channel between
+    # columns 0 and 1 (about 90 um of detour and 138 ps; runs: array_open_m6).
+    # array_clock_channels gives them branches of their own.
+    set ::array_channel_pins {}
+    dict for {mux driver} $muxes {
+        foreach term [[$driver getNet] getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![$master isSequential]} continue
+            set band [array_channel_band [lindex [array_location $inst] 1]]
+            if {$band == 0} continue
+            dict set ::array_channel_pins [$term getName] [list $mux $band]
+            $term disconnect
+        }
+    }
+
     dict for {mux driver} $muxes {
         set net [$driver getNet]
         set location [array_location [$driver getInst]]
@@ -122,7 +168,114 @@ proc array_clock_detach {} {
             if {[dict exists $::array_idle_inputs $term]} { $term disconnect }
         }
     }
-    puts "clock: [dict size $::array_tile_muxes] tile clock pins and [dict size $::array_idle_inputs] idle mux inputs off the tree"
+    puts "clock: [dict size $::array_tile_muxes] tile clock pins, [dict size $::array_channel_pins] clock pins in the channels and [dict size $::array_idle_inputs] idle mux inputs off the tree"
+}
+
+# The cells that array_clock_detach took off the tree for their channel get
+# a branch from the strip's root for each channel: a buffer at the strip's
+# top in the west margin, one in the margin at the middle of each channel up
+# to theirs, and there a leaf buffer for each stretch of the channel that has
+# such cells, at their centre. The branch climbs in the margin, where the
+# tiles block nothing. Named without _trunk_, these buffers are the strip's
+# tree for array_clock_balance and array_clock_regrt, which pad them as they
+# pad the builder's.
+set ::array_channel_stretch 30.0
+set ::array_channel_leaf_pins 12
+
+# Pin names for get_pins: it reads a single name as a list, which drops the
+# backslashes before brackets, so a list of database names loses them here
+proc array_sta_names {pins} { return [lmap pin $pins { string map {\\ {}} $pin }] }
+
+# A buffer before a set of loads on one net, at (x, y) um; returns its input
+# pin's name, found from the loads' new driver, since insert_buffer may put
+# the buffer into the loads' hierarchy under a name of its own
+proc array_buffer_loads {pins cell x y name} {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [array_sta_names $pins]] \
+        -location [array_row_near $x $y] -buffer_name $name -net_name ${name}_net
+    set driver [array_driver [[[ord::get_db_block] findITerm [lindex $pins 0]] getNet]]
+    if {$driver eq "NULL" || ![string match *$name* [[$driver getInst] getName]]} {
+        utl::error FLW 925 "clock: no buffer $name before [lindex $pins 0]"
+    }
+    return [[[$driver getInst] findITerm A] getName]
+}
+
+proc array_clock_channels {} {
+    if {![info exists ::array_channel_pins] || ![dict size $::array_channel_pins]} return
+    set block [ord::get_db_block]
+    set centres [array_channel_centres]
+    set climb_x [expr {[lindex [dict get $::array_sites u_tile_r0c0] 0] - $::array_margin_x / 2.0}]
+    set groups {}
+    dict for {pin place} $::array_channel_pins {
+        lassign $place mux band
+        set root [array_root_of $mux]
+        if {$root eq "NULL"} { utl::error FLW 924 "clock: no root buffer at $mux for the cells in the channels" }
+        set term [$block findITerm $pin]
+        set x [lindex [array_location [$term getInst]] 0]
+        dict lappend groups [list $mux $band [expr {int($x / $::array_channel_stretch)}]] $pin
+        $term connect [[$root findITerm Y] getNet]
+    }
+    estimate_parasitics -placement
+
+    # The builder no longer reaches the clock gates among them, and a gate
+    # driving its 16 or 17 registers alone gave them a 219 ps clock slew at
+    # slow after the tree (limit 60 ps), so each gate gets a buffer at its
+    # registers' centre
+    set gates 0
+    dict for {pin place} $::array_channel_pins {
+        set inst [[$block findITerm $pin] getInst]
+        if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            lappend loads [$term getName]
+            lassign [array_location [$term getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        if {![llength $loads]} continue
+        incr gates
+        array_buffer_loads $loads $::array_trunk_cell [expr {$sum_x / [llength $loads]}] \
+            [expr {$sum_y / [llength $loads]}] channel_gate_clock_$gates
+    }
+    puts "clock: $gates clock gates in the channels buffered"
+
+    # A leaf buffer for every few pins of a stretch, in order along it: with
+    # 48 on one, its registers went onto one pad in the strip's balance and
+    # reached a 96 ps clock slew
+    set bands {}
+    dict for {key pins} $groups {
+        lassign $key mux band stretch
+        set placed {}
+        foreach pin $pins { lappend placed [list $pin {*}[array_location [[$block findITerm $pin] getInst]]] }
+        set placed [lsort -real -index 1 $placed]
+        for {set first 0} {$first < [llength $placed]} {incr first $::array_channel_leaf_pins} {
+            set chunk [lrange $placed $first [expr {$first + $::array_channel_leaf_pins - 1}]]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach item $chunk {
+                set sum_x [expr {$sum_x + [lindex $item 1]}]
+                set sum_y [expr {$sum_y + [lindex $item 2]}]
+            }
+            set name channel_clock_${band}_${stretch}_[expr {$first / $::array_channel_leaf_pins}]
+            dict lappend bands [list $mux $band] [array_buffer_loads [lmap item $chunk { lindex $item 0 }] \
+                $::array_trunk_cell [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}] $name]
+            puts "clock: $name drives [llength $chunk] clock pins in channel $band"
+        }
+    }
+    dict for {key inputs} $bands {
+        lassign $key mux band
+        set input [array_buffer_loads $inputs $::array_trunk_cell $climb_x [dict get $centres $band] channel_clock_${band}_climb$band]
+        for {set up [expr {$band - 1}]} {$up >= 1} {incr up -1} {
+            set input [array_buffer_loads [list $input] $::array_trunk_cell $climb_x [dict get $centres $up] channel_clock_${band}_climb$up]
+        }
+        array_buffer_loads [list $input] $::array_trunk_cell $climb_x [expr {$::array_strip - 1.0}] channel_clock_${band}_foot
+        puts "clock: channel $band's branch climbs at x [format %.2f $climb_x] um from the strip's root"
+    }
+    estimate_parasitics -placement
 }
 
 # One buffer in front of a pin, at (x, y) um
@@ -349,8 +502,17 @@ proc array_clock_balance {} {
             set out [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
             if {[llength [[$out getNet] getITerms]] - 1 > [llength $pins]} {
                 if {$target - [dict get $means $leaf] < $::array_pad_step * 0.7} continue
-                set first [lindex $pins 0]
-                lassign [array_location [$block findInst [string range $first 0 [string last / $first]-1]]] x y
+                # The pad sits at its registers' centre (at the first of them
+                # it drove 5 registers over 56 um with a 63 ps slew)
+                set sum_x 0.0
+                set sum_y 0.0
+                foreach pin $pins {
+                    lassign [array_location [[$block findITerm $pin] getInst]] px py
+                    set sum_x [expr {$sum_x + $px}]
+                    set sum_y [expr {$sum_y + $py}]
+                }
+                set x [expr {$sum_x / [llength $pins]}]
+                set y [expr {$sum_y / [llength $pins]}]
                 incr ::array_strip_pad_count
                 set loads {}
                 foreach pin $pins { lappend loads {*}[get_pins $pin] }
@@ -430,12 +592,7 @@ proc array_clock_trunks {} {
     # router sent them round through the channels at nearly twice the
     # estimated length (up to 155 ps a stage at SS).
     set strip_top [expr {$::array_strip - 1.0}]
-    set channel_y {}
-    foreach row {1 2} {
-        set below [expr {[lindex [dict get $::array_sites u_tile_r[expr {$row - 1}]c0] 1] + $::array_tile_h}]
-        set above [lindex [dict get $::array_sites u_tile_r${row}c0] 1]
-        dict set channel_y $row [expr {($below + $above) / 2.0}]
-    }
+    set channel_y [array_channel_centres]
 
     # The pins go back on their groups' roots, and the parasitics are estimated
     # again, because the estimator misses a connection made in the database

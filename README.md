@@ -113,6 +113,15 @@ iteration 3 when the session's time ran out. None of the layouts of these
 later flows has reached a final stage or a sign-off run, so the sign-off
 records and signoff/pending still describe the first build.
 
+The array's clock tree has changed since as well
+(`runs/array_channel_clock.rst`): the top's 78 registers and clock gates
+that lie in the channels between tile rows leave the tree builder's net and
+get branches of their own that climb the west margin, so the strip's tree
+stays in the strip. Judged on the same placement, global route then reads a
+flat skew of 74.7 ps at slow and 73.0 ps at fast (113.6 and 104.3 ps
+before), setup +32.2 ps and hold +10.0 ps, with no clock pin of the top
+over 60 ps of slew. That tree has not been routed in detail yet.
+
 The RTL is frozen at commit 0e0835c. The frozen tile is 83.808 x 84.240 um
 (7,060 um2). The array's bounding box at freeze was 291.168 x 302.400 um
 (88,049 um2, 79,342 um2 without the notch); with the taller strip it is
