@@ -91,6 +91,24 @@ database): none over 60 ps at the tree on the placement estimate, and none
 at global route on the router's parasitics, where the worst is 57.4 ps
 (``u_loop_controller`` and ``u_stream_output`` registers in the strip).
 
+Over every input pin on the clock nets (buffers and pads as well), on the
+router's parasitics at global route, by a second diagnostic session on
+each database:
+
+.. code-block:: text
+
+                        this run                     array_open_m6
+   pins                 6,956                        7,292
+   over 320 ps          0                            14
+   over 60 ps           33                           149
+   worst                177.0 ps, a tile trunk's     406.8 ps, clkbuf_leaf_108_clk_rise/A
+                        foot buffer                  (and its neighbours, fed by the
+                                                     buffers in the channel)
+
+The second column's leaf buffers are the worst pins of sign-off's slew item
+on the routed layout of ``array_open_m6`` (``array_signoff_m6``: 461.5 ps
+at SS on clkbuf_leaf_108_clk_rise/A).
+
 What this run does not show
 ---------------------------
 

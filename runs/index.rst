@@ -176,6 +176,22 @@ extraction. Area is the cell area without fill and taps.
      - 
      - 5,825 after iteration 2
      - 
+   * - Array, tiles' M6 open, 28.08 um strip (``array_signoff_m6``)
+     - Detailed route from the global route above, 13 threads, 3 h 53 min
+     - -32.3
+     - -0.80
+     - -14.3
+     - 
+     - 151 (router's count after iteration 8)
+     - 4,375 (top's own cells)
+   * - Array, tiles' M6 open, 28.08 um strip
+     - Final stage and whole sign-off run (sign-off's figures): SIGNOFF FAIL, 22 checks passed
+     - -32.3
+     - 
+     - -14.3
+     - 
+     - 144 route violations, 8 DRC markers, 26 shorts
+     - 4,375 (top's own cells)
    * - Array, clock branches to the channels (``array_channel_clock``)
      - Clock tree, on ``array_open_m6``'s placement
      - +22.3

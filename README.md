@@ -21,24 +21,24 @@ workload's mapping are in `doc/`. The run records are in `runs/`.
 
 Figures are from the runs named in the last column, whose records are in
 `runs/`. Tile figures come from the whole sign-off runs of the routed tile
-and the project's scripts on it; array figures from the first whole sign-off
-run of the routed array and the project's scripts on its final netlist
-(`array_final`).
+and the project's scripts on it; array figures from the latest whole
+sign-off run of the routed array and the project's scripts on its final
+netlist (`array_signoff_m6`), where older runs are not named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array -96.2 ps at SS (6 endpoints, sign-off with the tile's views), -287.1 ps flat (`make flat-timing`) | `array_final` |
-| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array -17.5 ps at FF in `func`, -44.5 ps at FF and -58.3 ps at SS in `shift` (sign-off) | `array_final` |
+| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array -32.3 ps at SS (57 endpoints, sign-off with the tile's views); flat: see `runs/array_signoff_m6.rst` | `array_signoff_m6` |
+| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array -14.3 ps at FF and -8.6 ps at SS in both modes (sign-off) | `array_signoff_m6` |
 | Input pixels per cycle at II = 1 | >= 8 | 8.0 | bench `workload` |
 | MACs per cycle at II = 1 | >= 32 | 32.0 (29 reach an output pixel) | bench `workload` |
 | Tile static IR drop (workload) | <= 0.5% | 0.071% | `tile_signoff` |
-| Array static IR drop | <= 1.9% | not met: VDD 1.95%, VSS 2.85% with the workload, in the strip's southwest corner | `array_final` |
-| Shift-mode IR drop | <= 2.4% in total | array 1.44% VDD, 1.78% VSS; tile 0.024% | `array_final`, `shift_power` |
-| Core-clock skew over all registers | <= 100 ps | not met: flat 146.3 ps at SS, 117.6 ps at TT, 98.5 ps at FF on the routed array (`make clock-skew`); tile alone 40.6 ps at SS | `array_final`, `flat_timing` |
-| SLVT share | <= 35% of cells | tile 30.60%, array's own cells 20.96% (`make cell-mix-tile`, `cell-mix-array`) | `array_route`, `array_final` |
-| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers), array's own cells 4.49% (2,568) | `array_route`, `array_final` |
+| Array static IR drop | <= 1.9% | not met: VSS 2.55% with the workload, at the strip's west end; VDD 1.64% | `array_signoff_m6` |
+| Shift-mode IR drop | <= 2.4% in total | array 1.32% VDD, 1.70% VSS; tile 0.024% | `array_signoff_m6`, `shift_power` |
+| Core-clock skew over all registers | <= 100 ps | not met: flat 137.1 ps at SS, 128.3 ps at TT, 131.3 ps at FF on the routed array (`make clock-skew`); 74.7 ps at SS on the flow's estimate at global route with the channel branches, not yet routed; tile alone 40.6 ps at SS | `array_signoff_m6`, `array_channel_clock`, `flat_timing` |
+| SLVT share | <= 35% of cells | tile 30.60%, array's own cells 20.42% (`make cell-mix-tile`, `cell-mix-array`) | `array_route`, `array_signoff_m6` |
+| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers), array's own cells 4.80% (2,466) | `array_route`, `array_signoff_m6` |
 | Scan chain balance | within 10% | 952 to 957 flops in all 37 chains | `array_placement` |
-| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) and on the routed array's, all 37 chains (`make scan-check-array`) | `array_route`, `array_final` |
+| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) and on the routed array's, all 37 chains (`make scan-check-array`) | `array_route`, `array_signoff_m6` |
 | No control output unknown after reset | Icarus, four-state | passes (`make reset-check`) | |
 | Tile starting utilization | 58% | 57.6% at the floorplan | `tile_routed` |
 | Channels between tiles | <= 10 um | 9.936 and 8.640 um | `array_placement` |
@@ -46,7 +46,7 @@ run of the routed array and the project's scripts on its final netlist
 | Top's own instances | about 15,000 | 21,458 synthesized, 23,025 placed | `top_synthesis` |
 | Tile placed WNS at SS | >= -50 ps | +25.7 ps | `tile_routed` |
 | DRC and LVS, tile | clean | clean | `tile_signoff` |
-| DRC and LVS, array | clean | not met: 16 DRC markers and 24 shorts, all in the strip's southwest corner; 195 router-rule violations | `array_final` |
+| DRC and LVS, array | clean | not met: 8 DRC markers and 26 shorts, in the strip at x 43 to 47 um; 144 router-rule violations in the strip | `array_signoff_m6` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100% | `tile_signoff` |
 
 The figures come from the RTL of commit 6fb5f72, which later commits leave
@@ -61,59 +61,30 @@ or padded.
 The design is not signed off. The tile is routed, and its whole `signoff
 run` gives SIGNOFF PASS (27 checks passed, `runs/tile_signoff.rst`), with
 power and IR drop judged for the functional workload only.
-The array is routed, has a final database and GDS with the tile's GDS
-merged, and has had its first whole `signoff run` (`runs/array_final.rst`):
-SIGNOFF FAIL, with 18 checks passed. What fails is listed in
-`signoff/pending` with its figure: route violations, DRC markers and LVS
-shorts, all in the strip's southwest corner, where the input stream's hold
-and input buffers crowd its 132 pins; setup -96.2 ps at SS on 6 endpoints
-and hold misses of up to 58.3 ps in `shift`; slew over the limit on 98 pins
-and on 3 clock pins; no buffer on the `clk` port; IR drop 2.85% on VSS in
-the same corner; and a flat core-clock skew of 146.3 ps at SS, measured on
-extracted wires after the strip had been balanced to 85.4 ps on the global
-router's estimate. Five checks of that run failed for reasons now mended,
-with no whole run since: crossings, on the scan inputs' paths into the
-tiles, now listed as a static crossing in func (a crossings-only run then
-passed), and placement, power, levels and record, whose own items passed
-but whose pending rows no longer applied and are removed.
 
-That layout also hides a slew fault from sign-off. The tile's views carry no
-slew limit on their inputs, and configuration broadcasts reach tile pins at
-up to 1.71 ns, which is why flat setup reads -287.1 ps against sign-off's
--96.2 ps. Both array SDCs now set a 320 ps limit on every pin, and flat
-timing fails on max slew. The flow changes that follow from the first
-build (the limit, spread `s_axis_` pins, a `clk` port buffer, delay cells
-for hold, repeaters on long output ports) were judged up to the clock tree,
-where setup read +20.0 ps and hold +2.2 ps. The rebuild's global route
-converged only with the router's layer adjustment lowered from 0.25 to 0.10
-on M2 to M6, since the tiles leave the top no horizontal layer over them
-and the channel between tile rows 0 and 1 stayed overflowed; at its end
-setup read +3.0 ps and hold -18.3 ps. Its detailed route ended with
-131 violations in the router's count (the first build: 207), in the strip
-at y 10 to 20 um rather than beside the `s_axis_` pins. The rebuild has no
-final stage and no sign-off run yet (`runs/array_rebuild.rst`).
+The array's latest layout (`runs/array_signoff_m6.rst`) has the tiles' M6
+open to the top, a 28.08 um strip, placement density 0.65, hold timed from
+`scan_in` in the flow as a stand-in for shift mode and repaired once more
+after the clock's last balancing (`runs/array_open_m6.rst`). It is routed
+(151 violations in the router's count after its 9 iterations, 3 h 53 min at
+13 threads), has a final database and GDS with the tile's GDS merged, and
+has had a whole `signoff run`: SIGNOFF FAIL, with 22 checks passed. What
+fails is listed in `signoff/pending` with its figure: 144 route violations,
+8 DRC markers and 26 LVS shorts, all in the strip, most where the input
+stream's repair buffers fill 87% of a 20 x 10 um patch; setup -32.3 ps at
+SS on 57 endpoints and hold -14.3 ps at FF in both modes; slew over the
+320 ps limit on 79 pins, the worst on clock leaf buffers fed from the
+channel between tile rows 0 and 1; IR drop 2.55% on VSS; and a flat
+core-clock skew of 137.1 ps at SS. The first routed build
+(`runs/array_final.rst`) had setup -96.2 ps, hold -58.3 ps in shift, 195
+route violations, 16 DRC markers, 24 shorts and VSS drop 2.85%; the clk
+port buffer and the clock pins' slew, which failed there, now pass.
 
-The array's flow has changed again since (`runs/array_open_m6.rst`): the
-tile's abstract now blocks M1 to M5 but gives its own M6 shapes, so the top
-can route horizontally over the tiles; the strip is 28.08 um high, since the
-top's cells are 43% over plan; placement density is 0.65; the flow times
-hold from `scan_in` as a stand-in for shift mode; and hold is repaired once
-more after the clock's last balancing at global route. Both levels were
-rebuilt from an empty build folder with it. The tile again passes its whole
-sign-off run with the same figures. The array's global route converged
-after 6 and 7 extra iterations with the 0.10 adjustment (the platform's 0.25
-still left 15 overflowed tracks, against 602 to 837 before), with setup
-+7.7 ps and hold +10.0 ps on the flow's estimate, but the flat core-clock
-skew read 113.6 ps: the strip's upper clock buffers sit in the channel
-between tile rows 0 and 1, and the router takes their long nets round the
-tile rather than over it. Its detailed route left 22,766, 7,137 and 5,825
-violations after iterations 0 to 2 (the last rebuild 30,314, 10,728 and
-8,770), at about the first build's time an iteration, and was stopped in
-iteration 3 when the session's time ran out. None of the layouts of these
-later flows has reached a final stage or a sign-off run, so the sign-off
-records and signoff/pending still describe the first build.
+The tile's views carry no slew limit on their inputs, so flat timing with
+every tile's netlist is the reference on paths into the tiles; both array
+SDCs set a 320 ps limit on every pin, and flat timing fails on max slew.
 
-The array's clock tree has changed since as well
+The array's clock tree has changed since that layout
 (`runs/array_channel_clock.rst`): the top's 78 registers and clock gates
 that lie in the channels between tile rows leave the tree builder's net and
 get branches of their own that climb the west margin, so the strip's tree
@@ -165,9 +136,10 @@ Other targets:
 On this machine (15 cores) the tile took 1 h 24 min from RTL to its views
 at 14 threads, the array 30 minutes from synthesis through the clock tree
 and 32 minutes for global route (`runs/array_open_m6.rst`); the array's
-detailed route took 3 h 25 min and about 4 h 35 min in the two earlier builds
-(`runs/array_final.rst`, `runs/array_rebuild.rst`), and a whole sign-off
-run of the array about 46 minutes.
+detailed route 3 h 53 min at 13 threads (`runs/array_signoff_m6.rst`; 3 h
+25 min and about 4 h 35 min at 14 threads in the two earlier builds), its
+final stage 10 minutes, and a whole sign-off run of the array 36 minutes at
+`-j 10`.
 
 Results go to `build/`, which is never committed. The vectors in
 `tests/cases` are generated by `tests/gen_cases.py` from the programs beside
