@@ -151,3 +151,25 @@ Project checks on the final netlist
   route was 113.6 ps. ``array_channel_clock`` removes this cause in the
   flow; the tiles' means still spread 78 ps at SS here, which the next
   layout has to show balanced on extracted wires.
+
+Flat timing (``make flat-timing FLAT_THREADS=8``, sta with every tile
+copy's netlist and SPEF and the top's, about 40 minutes): FLAT TIMING FAIL.
+
+.. code-block:: text
+
+   mode   corner   setup WNS  failing  hold WNS  failing   (ps)
+   func   slow       -32.3       67      -8.6        3
+   func   fast      +210.9        0     -14.3       27
+   func   typical   +125.9        0      -9.2        8
+   shift  slow     +1473.4        0      -8.6        3
+   shift  fast     +1751.1        0     -14.3       28
+   shift  typical  +1643.7        0      -9.2        8
+   every session: 0 unannotated nets, 0 of 35,269 registers without a clock;
+   max slew over 320 ps on 79 pins at SS, 40 at FF, 43 at TT, worst
+   clkbuf_leaf_108_clk_rise/A (461.5 ps at SS)
+
+The flat worst setup slack now equals sign-off's with the tile's views
+(-32.3 ps); in the first build they differed by 191 ps (-287.1 against
+-96.2), on configuration wires into ``u_tile_r2c1`` whose slew the 320 ps
+limit in both array SDCs now bounds. Hold agrees with sign-off at every
+corner. The slew misses are the clock leaf buffers named above.

@@ -27,7 +27,7 @@ netlist (`array_signoff_m6`), where older runs are not named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array -32.3 ps at SS (57 endpoints, sign-off with the tile's views); flat: see `runs/array_signoff_m6.rst` | `array_signoff_m6` |
+| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array -32.3 ps at SS (57 endpoints, sign-off with the tile's views), the same -32.3 ps flat (67 endpoints, `make flat-timing`) | `array_signoff_m6` |
 | Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array -14.3 ps at FF and -8.6 ps at SS in both modes (sign-off) | `array_signoff_m6` |
 | Input pixels per cycle at II = 1 | >= 8 | 8.0 | bench `workload` |
 | MACs per cycle at II = 1 | >= 32 | 32.0 (29 reach an output pixel) | bench `workload` |
