@@ -113,8 +113,8 @@ What this run does not show
 ---------------------------
 
 The change was not routed in detail. The detailed route, final stage and
-sign-off run of this session (``array_signoff_m6``) were made from
+sign-off run recorded in ``array_signoff_m6`` were made from
 ``array_open_m6``'s global route, with the earlier tree, because a route
-from this global route could not have ended within the session. The flow
+from this global route would have taken about four more hours. The flow
 as committed now builds this tree; its figures after detailed routing and
 on sign-off's extraction are not known yet.
