@@ -208,3 +208,19 @@ extraction. Area is the cell area without fill and taps.
      - 0
      - 
      - 4,197 (top's own cells)
+   * - Array, clock branches to the channels (``array_signoff_channels``)
+     - Detailed route and final stage (flow's extraction)
+     - -23.5
+     - -0.06
+     - -5.8
+     - 
+     - 14 (router's count after iteration 8)
+     - 4,197 (top's own cells)
+   * - Array, clock branches to the channels
+     - Final stage and whole sign-off run (sign-off's figures): SIGNOFF FAIL, 23 checks passed
+     - -23.5
+     - 
+     - -0.5 (shift)
+     - 
+     - 14 route violations, 4 shorts, no DRC marker in the windows run
+     - 4,197 (top's own cells)

@@ -23,22 +23,22 @@ Figures are from the runs named in the last column, whose records are in
 `runs/`. Tile figures come from the whole sign-off runs of the routed tile
 and the project's scripts on it; array figures from the latest whole
 sign-off run of the routed array and the project's scripts on its final
-netlist (`array_signoff_m6`), where older runs are not named.
+netlist (`array_signoff_channels`), where older runs are not named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array -32.3 ps at SS (57 endpoints, sign-off with the tile's views), the same -32.3 ps flat (67 endpoints, `make flat-timing`) | `array_signoff_m6` |
-| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array -14.3 ps at FF and -8.6 ps at SS in both modes (sign-off) | `array_signoff_m6` |
+| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array -23.5 ps at SS (4 endpoints, sign-off with the tile's views); no flat-timing result yet on this layout (-32.3 ps flat, equal to sign-off, on the previous one) | `array_signoff_channels`, `array_signoff_m6` |
+| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array -0.5 ps at FF in `shift` (1 endpoint, `scan_in[4]` into a tile), every other hold item met (sign-off) | `array_signoff_channels` |
 | Input pixels per cycle at II = 1 | >= 8 | 8.0 | bench `workload` |
 | MACs per cycle at II = 1 | >= 32 | 32.0 (29 reach an output pixel) | bench `workload` |
 | Tile static IR drop (workload) | <= 0.5% | 0.071% | `tile_signoff` |
-| Array static IR drop | <= 1.9% | not met: VSS 2.55% with the workload, at the strip's west end; VDD 1.64% | `array_signoff_m6` |
-| Shift-mode IR drop | <= 2.4% in total | array 1.32% VDD, 1.70% VSS; tile 0.024% | `array_signoff_m6`, `shift_power` |
-| Core-clock skew over all registers | <= 100 ps | not met: flat 137.1 ps at SS, 128.3 ps at TT, 131.3 ps at FF on the routed array (`make clock-skew`); 74.7 ps at SS on the flow's estimate at global route with the channel branches, not yet routed; tile alone 40.6 ps at SS | `array_signoff_m6`, `array_channel_clock`, `flat_timing` |
-| SLVT share | <= 35% of cells | tile 30.60%, array's own cells 20.42% (`make cell-mix-tile`, `cell-mix-array`) | `array_route`, `array_signoff_m6` |
-| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers), array's own cells 4.80% (2,466) | `array_route`, `array_signoff_m6` |
+| Array static IR drop | <= 1.9% | not met: VSS 2.41% with the workload, at the strip's west end; VDD passes | `array_signoff_channels` |
+| Shift-mode IR drop | <= 2.4% in total | array 1.32% VDD, 1.68% VSS (63.04 mW); tile 0.024% | `array_signoff_channels`, `shift_power` |
+| Core-clock skew over all registers | <= 100 ps | not met: flat 118.8 ps at SS and 101.5 ps at TT, met at FF (94.7 ps) on the routed array (`make clock-skew`); 137.1 ps at SS before the channel branches; tile alone 40.6 ps at SS | `array_signoff_channels`, `array_signoff_m6`, `flat_timing` |
+| SLVT share | <= 35% of cells | tile 30.60%, array's own cells 21.66% (`make cell-mix-tile`, `cell-mix-array`) | `array_route`, `array_signoff_channels` |
+| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers), array's own cells 2.06% (881) | `array_route`, `array_signoff_channels` |
 | Scan chain balance | within 10% | 952 to 957 flops in all 37 chains | `array_placement` |
-| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) and on the routed array's, all 37 chains (`make scan-check-array`) | `array_route`, `array_signoff_m6` |
+| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) and on the routed array's, all 37 chains (`make scan-check-array`) | `array_route`, `array_signoff_channels` |
 | No control output unknown after reset | Icarus, four-state | passes (`make reset-check`) | |
 | Tile starting utilization | 58% | 57.6% at the floorplan | `tile_routed` |
 | Channels between tiles | <= 10 um | 9.936 and 8.640 um | `array_placement` |
@@ -46,7 +46,7 @@ netlist (`array_signoff_m6`), where older runs are not named.
 | Top's own instances | about 15,000 | 21,458 synthesized, 23,025 placed | `top_synthesis` |
 | Tile placed WNS at SS | >= -50 ps | +25.7 ps | `tile_routed` |
 | DRC and LVS, tile | clean | clean | `tile_signoff` |
-| DRC and LVS, array | clean | not met: 8 DRC markers and 26 shorts, in the strip at x 43 to 47 um; 144 router-rule violations in the strip | `array_signoff_m6` |
+| DRC and LVS, array | clean | not met: 4 shorts and 14 router-rule violations at three spots (the channel between tile rows 0 and 1, the strip's top edge); no DRC marker in the 186 of 930 windows that sign-off's deck ran on | `array_signoff_channels` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100% | `tile_signoff` |
 
 The figures come from the RTL of commit 6fb5f72, which later commits leave
@@ -62,36 +62,30 @@ The design is not signed off. The tile is routed, and its whole `signoff
 run` gives SIGNOFF PASS (27 checks passed, `runs/tile_signoff.rst`), with
 power and IR drop judged for the functional workload only.
 
-The array's latest layout (`runs/array_signoff_m6.rst`) has the tiles' M6
-open to the top, a 28.08 um strip, placement density 0.65, hold timed from
-`scan_in` in the flow as a stand-in for shift mode and repaired once more
-after the clock's last balancing (`runs/array_open_m6.rst`). It is routed
-(151 violations in the router's count after its 9 iterations, 3 h 53 min at
-13 threads), has a final database and GDS with the tile's GDS merged, and
-has had a whole `signoff run`: SIGNOFF FAIL, with 22 checks passed. What
-fails is listed in `signoff/pending` with its figure: 144 route violations,
-8 DRC markers and 26 LVS shorts, all in the strip, most where the input
-stream's repair buffers fill 87% of a 20 x 10 um patch; setup -32.3 ps at
-SS on 57 endpoints and hold -14.3 ps at FF in both modes; slew over the
-320 ps limit on 79 pins, the worst on clock leaf buffers fed from the
-channel between tile rows 0 and 1; IR drop 2.55% on VSS; and a flat
-core-clock skew of 137.1 ps at SS. The first routed build
-(`runs/array_final.rst`) had setup -96.2 ps, hold -58.3 ps in shift, 195
-route violations, 16 DRC markers, 24 shorts and VSS drop 2.85%; the clk
-port buffer and the clock pins' slew, which failed there, now pass.
+The array's latest layout (`runs/array_signoff_channels.rst`) has the tiles'
+M6 open to the top, a 28.08 um strip, placement density 0.65, and the clock
+tree of `runs/array_channel_clock.rst`: the top's 78 registers and clock
+gates in the channels between tile rows leave the tree builder's net and get
+branches of their own up the west margin, so the strip's tree stays in the
+strip. It is routed (14 violations in the router's count after its 9
+iterations, 2 h 29 min at 13 threads), has a final database and GDS with the
+tile's GDS merged, and has had a whole `signoff run`: SIGNOFF FAIL with 23 checks passed, where
+the only failed check, drc, failed on its stale pending row alone (no
+marker in the windows the deck ran on; the row is removed). What
+fails is listed in `signoff/pending` with its figure: 14 route violations
+and 4 LVS shorts at three spots (one in the channel between tile
+rows 0 and 1, two at the strip's top edge); setup -23.5 ps at SS on 4
+endpoints (the strip's reset fan-out) and hold -0.5 ps at FF in shift on one
+endpoint, every other hold item met; slew over the 320 ps limit on 79 long
+signal wires of the strip; IR drop 2.41% on VSS; and a flat core-clock skew
+of 118.8 ps at SS and 101.5 ps at TT (94.7 ps at FF passes). The previous
+layout, the same placement with the older tree (`runs/array_signoff_m6.rst`),
+had setup -32.3 ps, hold -14.3 ps, 144 route violations, 8 DRC markers, 26
+shorts, VSS drop 2.55% and a flat skew of 137.1 ps at SS.
 
 The tile's views carry no slew limit on their inputs, so flat timing with
 every tile's netlist is the reference on paths into the tiles; both array
 SDCs set a 320 ps limit on every pin, and flat timing fails on max slew.
-
-The array's clock tree has changed since that layout
-(`runs/array_channel_clock.rst`): the top's 78 registers and clock gates
-that lie in the channels between tile rows leave the tree builder's net and
-get branches of their own that climb the west margin, so the strip's tree
-stays in the strip. Judged on the same placement, global route then reads a
-flat skew of 74.7 ps at slow and 73.0 ps at fast (113.6 and 104.3 ps
-before), setup +32.2 ps and hold +10.0 ps, with no clock pin of the top
-over 60 ps of slew. That tree has not been routed in detail yet.
 
 The RTL is frozen at commit 0e0835c. The frozen tile is 83.808 x 84.240 um
 (7,060 um2). The array's bounding box at freeze was 291.168 x 302.400 um
@@ -132,12 +126,15 @@ Other targets:
 | `make model-test` | The reference model's own tests and a check that the vectors are current |
 | `make signoff` | Every level from a clean checkout to GDS, a whole `signoff run` at each level, then shift power and IR, the reset simulation, both floorplan checks, scan shift and cell mix at both levels, flat skew and flat timing; every part runs and the target fails if any did |
 | `make array-eco` | Timing ECO on the array's routed database (repair, incremental route, final stage) in the flow variant `eco` |
+| `make array-vt-eco` | Vt-flavour ECO on the array's final database with sign-off's parasitics, no rerouting, in the flow variant `vt`; not usable yet: it stops on its own check (`runs/array_signoff_channels.rst`) |
 
 On this machine (15 cores) the tile took 1 h 24 min from RTL to its views
 at 14 threads, the array 30 minutes from synthesis through the clock tree
 and 32 minutes for global route (`runs/array_open_m6.rst`); the array's
-detailed route 3 h 53 min at 13 threads (`runs/array_signoff_m6.rst`; 3 h
-25 min and about 4 h 35 min at 14 threads in the two earlier builds), its
+detailed route 2 h 29 min at 13 threads with the clock branches to the
+channels (`runs/array_signoff_channels.rst`; 3 h 53 min without them in
+`runs/array_signoff_m6.rst`, 3 h 25 min and about 4 h 35 min at 14 threads
+in the two earlier builds), its
 final stage 10 minutes, and a whole sign-off run of the array 36 minutes at
 `-j 10`.
 
