@@ -4,10 +4,11 @@ design = "design.json"
 patience = 3
 
 # The tile's views; -D tile_views=... names others, such as early ones.
-# -D variant=eco judges the layout of the ECO stage (flow/common/eco.mk).
+# The signed layout is the ECO stage's (flow/common/eco.mk); -D variant=base
+# judges the flow's final database before it.
 [vars]
 tile_views = "build/tile/views"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/array/results/asap7/array/base/1_2_yosys.v"

@@ -29,13 +29,13 @@ cell-mix-tile:
 .PHONY: scan-check-array scan-table cell-mix-array
 scan-check-array:
 	mkdir -p $(CHECKS_WORK)
-	python3 scripts/scan_shift.py --level array $(ARRAY_RESULTS)/6_final.v $(ARRAY_WORK)/scan_chains.txt \
+	python3 scripts/scan_shift.py --level array $(ARRAY_SIGNED)/6_final.v $(ARRAY_WORK)/scan_chains.txt \
 		--tile-netlist $(TILE_RESULTS)/6_final.v --tile-chains $(TILE_WORK)/scan_chains.txt \
 		--timeout 3600 $(SCAN_SHIFT_ARGS) --work $(CHECKS_WORK)/scan_shift_array 2>&1 | tee $(CHECKS_WORK)/scan_shift_array.log
 
 cell-mix-array:
 	mkdir -p $(CHECKS_WORK)
-	CELL_MIX_ODB=$(ARRAY_RESULTS)/6_final.odb openroad -exit -no_init scripts/cell_mix.tcl 2>&1 \
+	CELL_MIX_ODB=$(ARRAY_SIGNED)/6_final.odb openroad -exit -no_init scripts/cell_mix.tcl 2>&1 \
 		| tee $(CHECKS_WORK)/cell_mix_array.log
 
 scan-table:
@@ -44,16 +44,17 @@ scan-table:
 
 # Flat timing and core-clock skew of the array with every tile copy's netlist
 # and parasitics. FLAT_TOP_NETLIST and FLAT_TOP_SPEF name another array
-# netlist; results go to a folder named after the netlist's stage.
-FLAT_TOP_NETLIST ?= $(BUILD)/array/results/asap7/array/base/6_final.v
-FLAT_TOP_SPEF ?= $(BUILD)/array/results/asap7/array/base/6_final.spef
+# netlist; results go to a folder named after the netlist's flow variant and
+# stage.
+FLAT_TOP_NETLIST ?= $(ARRAY_SIGNED)/6_final.v
+FLAT_TOP_SPEF ?= $(ARRAY_SIGNED)/6_final.spef
 FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/array
 FLAT_TILE_SIGNOFF ?= $(BUILD)/signoff/tile
 FLAT_THREADS ?= 4
 # More arguments of scripts/flat_sta.py, e.g. --modes func --corners slow for
 # a subset of the sessions
 FLAT_EXTRA ?=
-FLAT_STAGE = $(basename $(notdir $(FLAT_TOP_NETLIST)))
+FLAT_STAGE = $(notdir $(patsubst %/,%,$(dir $(FLAT_TOP_NETLIST))))_$(basename $(notdir $(FLAT_TOP_NETLIST)))
 flat_libs = "$$($(TILE_ORFS) print-$(1) | sed -n 's/^$(1): //p')"
 FLAT_ARGS = --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) --top-signoff $(FLAT_TOP_SIGNOFF) \
 	--tile-netlist $(TILE_RESULTS)/6_final.v --tile-spef $(TILE_WORK)/views/cgra_tile.spef \

@@ -3,15 +3,39 @@
 #   make tile-eco | array-eco   repair, reroute and rerun the final stage in
 #                               the flow variant ECO_VARIANT
 #
-# ECO_SPEF_DIR names a folder of sign-off parasitics (CORNER.spef); without it
-# the router's estimate is used. ECO_WORK moves the run to another folder.
+# ECO_SPEF_DIR names a folder of sign-off parasitics (CORNER.spef, or
+# sign-off's SS.spef, FF.spef and TT.spef); without it the router's estimate
+# is used. ECO_WORK moves the run to another folder. The array's defaults
+# start from its final database with sign-off's extraction of it (make
+# array-base-parasitics), delay the strip's
+# clock by two pads (flow/common/eco.tcl), repair slew, setup and hold, and
+# reroute the route's leftover violations.
 
 ECO_VARIANT ?= eco
-ECO_SOURCE ?= 5_route
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 0
-ECO_THREADS ?= 4
-ECO_SPEF_DIR ?=
+ECO_THREADS ?= 12
+ECO_SLEW_MARGIN ?= 10
+ECO_DRC_HALO ?= 1.0
+ECO_SOURCE_tile ?= 5_route
+ECO_SOURCE_array ?= 6_final
+ECO_SPEF_DIR_tile ?=
+ECO_SPEF_DIR_array ?= $(BUILD)/signoff/array-base/parasitics
+ECO_REPAIR_DESIGN_tile ?= 0
+ECO_REPAIR_DESIGN_array ?= 1
+ECO_DRC_REPORT_tile ?=
+ECO_DRC_REPORT_array ?= $(ARRAY_WORK)/reports/asap7/array/base/5_route_drc.rpt
+# The strip's clock: one more pad of the trunk's cell in its chain of pads at
+# the root (flow/array/clock.tcl), about 23 ps at SS and 12 ps at FF. The
+# flat skew of the routed array was 118.8 ps at SS, from the strip's earliest
+# register to a tile's latest; two pads (46 ps at SS, measured in the ECO's
+# session) would have taken the flat setup slack from the strip into the
+# tiles (+32.2 ps at SS) below zero (runs: array_eco).
+ECO_CLOCK_PADS_tile ?= 0
+ECO_CLOCK_PADS_array ?= 1
+ECO_CLOCK_PAD_PIN_array ?= strip_clock_pad3*/A
+ECO_CLOCK_PAD_CELL_array ?= BUFx12_ASAP7_75t_L
+eco_setting = $(if $(filter undefined,$(origin $(1))),$($(1)_$(2)),$($(1)))
 
 eco_config_tile = $(TILE_CONFIG)
 eco_config_array = $(ARRAY_CONFIG) $(ARRAY_ARGS)
@@ -21,13 +45,37 @@ eco_work = $(or $(ECO_WORK),$(eco_work_$(1)))
 eco_orfs = $(call orfs,$(eco_config_$(1)),$(call eco_work,$(1))) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(ECO_VARIANT)
 eco_results = $(call eco_work,$(1))/results/asap7/$(1)/$(ECO_VARIANT)
 
+# Sign-off's extraction of the flow's final array, which the ECO times with
+.PHONY: array-base-parasitics
+array-base-parasitics:
+	signoff run signoff/array.toml --only parasitics -D variant=base --out $(BUILD)/signoff/array-base -j $(NUM_CORES)
+
 .PHONY: tile-eco array-eco
 tile-eco array-eco: %-eco:
 	mkdir -p $(call eco_results,$*)
 	$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ECO_SOURCE=$(call orfs_results,$(call eco_work,$*),$*)/$(ECO_SOURCE).odb \
-		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+		ECO_SOURCE=$(call orfs_results,$(call eco_work,$*),$*)/$(call eco_setting,ECO_SOURCE,$*).odb \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		ECO_SPEF_DIR=$(call eco_setting,ECO_SPEF_DIR,$*) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+		ECO_REPAIR_DESIGN=$(call eco_setting,ECO_REPAIR_DESIGN,$*) \
+		ECO_DRC_REPORT=$(call eco_setting,ECO_DRC_REPORT,$*) ECO_DRC_HALO=$(ECO_DRC_HALO) \
+		ECO_CLOCK_PADS=$(call eco_setting,ECO_CLOCK_PADS,$*) \
+		'ECO_CLOCK_PAD_PIN=$(call eco_setting,ECO_CLOCK_PAD_PIN,$*)' \
+		ECO_CLOCK_PAD_CELL=$(call eco_setting,ECO_CLOCK_PAD_CELL,$*) \
+		2>&1 | tee $(call eco_work,$*)/make_eco.log
 	$(call eco_orfs,$*) do-finish do-gds 2>&1 | tee $(call eco_work,$*)/make_eco_final.log
+	$(MAKE) --no-print-directory $*-eco-figures
+
+# Figures and pictures of the ECO stage's final database, in folders of the
+# flow variant
+eco_figures_dirs = FIGURES_DIR=$(call eco_work,$(1))/figures/$(ECO_VARIANT) \
+	PICTURES_DIR=$(call eco_work,$(1))/pictures/$(ECO_VARIANT)
+.PHONY: tile-eco-figures array-eco-figures
+tile-eco-figures array-eco-figures: %-eco-figures:
+	$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/stage_figures.tcl RUN_LOG_NAME_STEM=figures_6_final \
+		FIGURES_STAGE=6_final $(call eco_figures_dirs,$*)
+	$(if $(filter array,$*),$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/array/picture.tcl \
+		RUN_LOG_NAME_STEM=picture_6_final PICTURE_STAGE=6_final $(call eco_figures_dirs,$*))
 
 # Vt ECO on a finished layout (flow/common/vt_eco.tcl): only cells' Vt
 # flavours change, so the routing stays and the stock final report and GDS

@@ -1,5 +1,16 @@
-# Timing ECO on a routed database (ORFS 'make run' with ECO_SOURCE), written
-# as RESULTS_DIR/5_route.odb and .sdc for the stock final stage
+# ECO on a routed database (ORFS 'make run' with ECO_SOURCE), written as
+# RESULTS_DIR/5_route.odb and .sdc for the stock final stage. In order:
+#   clock pads     ECO_CLOCK_PADS buffers of ECO_CLOCK_PAD_CELL before the
+#                  pin ECO_CLOCK_PAD_PIN, which delays every register behind it
+#   slew repair    repair_design when ECO_REPAIR_DESIGN is 1
+#   timing repair  setup, then hold, with ECO_SETUP_MARGIN and ECO_HOLD_MARGIN
+#   route leftovers  the nets of every violation in ECO_DRC_REPORT lose their
+#                  wires, and the cells within ECO_DRC_HALO um of it get a site
+#                  of padding on each side and are placed again
+# and then the new and resized cells are legalised, every net whose pins
+# changed or moved is rerouted by an incremental global and detailed route
+# (the router keeps every net that still has its wires in its first passes),
+# and the timing is reported on the new extraction.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -27,17 +38,53 @@ proc eco_timing {label} {
     }
 }
 
-# Parasitics: sign-off's extraction for each corner when given, else the
-# router's estimate
+# Parasitics: sign-off's extraction for each corner when given (CORNER.spef,
+# or sign-off's SS, FF and TT names), else the router's estimate. (An
+# estimate ahead of the extraction, so that edited nets got estimated wires,
+# stopped the first insert_buffer with EST-0104 once the incremental global
+# route had started.)
 global_route -start_incremental
 if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
+    set spef_names {slow SS fast FF typical TT}
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+        set spef $::env(ECO_SPEF_DIR)/$corner.spef
+        if {![file exists $spef] && [dict exists $spef_names $corner]} {
+            set spef $::env(ECO_SPEF_DIR)/[dict get $spef_names $corner].spef
+        }
+        read_spef -corner $corner $spef
     }
 } else {
     estimate_parasitics -global_routing
 }
+
+# Clock arrival at the level's own registers (mean, earliest, latest) and at
+# each hardened block's clock pin: the latest arrival (the slow corner's) and
+# the earliest (the fast corner's)
+proc eco_clock_report {label} {
+    set registers {}
+    set blocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            if {[$inst findITerm clk] ne "NULL"} { lappend blocks [get_pins [string map {\\ {}} [$inst getName]]/clk] }
+            continue
+        }
+        if {![$master isSequential] || [regexp {^ICG} [$master getName]]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] ne "NULL"} { lappend registers [get_pins [string map {\\ {}} [$clock getName]]] }
+    }
+    foreach side {max min} {
+        set times [lmap pin $registers { expr {[get_property $pin arrival_${side}_rise] * 1.0} }]
+        if {![llength $times]} continue
+        set line [format "eco clock %s %s registers %d mean %.1f min %.1f max %.1f" $label $side [llength $times] \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        foreach pin $blocks { append line [format " %s %.1f" [get_full_name $pin] [get_property $pin arrival_${side}_rise]] }
+        puts $line
+    }
+}
+
 eco_timing before
+eco_clock_report before
 
 # Cells and connections before repair
 remove_fillers
@@ -54,13 +101,88 @@ foreach net [$block getNets] {
     dict set connections [$net getName] [lsort $pins]
 }
 
+# Clock pads: buffers in series before one clock pin, placed beside it
+set pads [expr {[info exists ::env(ECO_CLOCK_PADS)] && $::env(ECO_CLOCK_PADS) ne "" ? $::env(ECO_CLOCK_PADS) : 0}]
+if {$pads > 0} {
+    set target [get_full_name [get_pins $::env(ECO_CLOCK_PAD_PIN)]]
+    set beside [$block findInst [get_full_name [[get_pins $target] instance]]]
+    lassign [$beside getLocation] pad_x pad_y
+    set dbu [$block getDbUnitsPerMicron]
+    for {set i 1} {$i <= $pads} {incr i} {
+        insert_buffer -buffer_cell $::env(ECO_CLOCK_PAD_CELL) -load_pins [get_pins $target] \
+            -location [list [expr {$pad_x / double($dbu)}] [expr {$pad_y / double($dbu)}]] \
+            -buffer_name eco_clock_pad$i -net_name eco_clock_pad${i}_net
+        set found [get_pins eco_clock_pad${i}*/A]
+        if {[llength $found] != 1} { utl::error FLW 931 "eco: no single clock pad eco_clock_pad$i" }
+        set target [get_full_name [lindex $found 0]]
+    }
+    puts "eco clock pads $pads before $::env(ECO_CLOCK_PAD_PIN)"
+    eco_timing clock_pads
+    eco_clock_report clock_pads
+}
+
+# Slew and capacitance repair
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) == 1} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+    eco_timing repair_design
+}
+
 # Repair. Buffers stay in and gates are not cloned, which keeps the patch to
 # new buffers and resized cells.
+proc eco_sta_names {names} { return [lmap name $names { string map {\\ {}} $name }] }
 set margin_args [list -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)]
 repair_timing -setup {*}$margin_args -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
 repair_timing -hold {*}$margin_args -skip_buffer_removal -skip_gate_cloning -verbose
+eco_timing repair_timing
 
-# Legalise the new and resized cells only
+# The route's leftover violations: their nets are rerouted, and the cells
+# round them are padded and placed again
+set drc_nets {}
+set drc_cells [dict create]
+if {[env_var_exists_and_non_empty ECO_DRC_REPORT]} {
+    set report [open $::env(ECO_DRC_REPORT) r]
+    set text [read $report]
+    close $report
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {int($::env(ECO_DRC_HALO) * $dbu)}]
+    set spots 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+                if {$net eq "NULL"} { utl::error FLW 932 "eco: no net $name from the route's report" }
+                if {[$net getSigType] eq "SIGNAL"} { lappend drc_nets $net }
+            }
+        } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+            incr spots
+            set bx0 [expr {round($x0 * $dbu) - $halo}]
+            set by0 [expr {round($y0 * $dbu) - $halo}]
+            set bx1 [expr {round($x1 * $dbu) + $halo}]
+            set by1 [expr {round($y1 * $dbu) + $halo}]
+            foreach inst [$block getInsts] {
+                # Core cells only (no tap), and none that drives a clock net
+                if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+                set clock_driver 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_driver 1 }
+                }
+                if {$clock_driver} continue
+                set b [$inst getBBox]
+                if {[$b xMax] > $bx0 && [$b xMin] < $bx1 && [$b yMax] > $by0 && [$b yMin] < $by1} {
+                    dict set drc_cells [$inst getName] 1
+                }
+            }
+        }
+    }
+    if {![regexp {violation type} $text] && [string trim $text] ne ""} {
+        utl::error FLW 933 "eco: no violation read from $::env(ECO_DRC_REPORT)"
+    }
+    set drc_nets [lsort -unique $drc_nets]
+    puts "eco route leftovers: $spots violations, [llength $drc_nets] nets, [dict size $drc_cells] cells padded"
+}
+
+# Legalise the new and resized cells, and the padded ones
 set locked {}
 set added 0
 set resized 0
@@ -70,13 +192,20 @@ foreach inst [$block getInsts] {
         incr added
     } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
         incr resized
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $drc_cells $name]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+if {[dict size $drc_cells]} {
+    set padded [get_cells [eco_sta_names [dict keys $drc_cells]]]
+    if {[llength $padded] != [dict size $drc_cells]} {
+        utl::error FLW 934 "eco: [llength $padded] of [dict size $drc_cells] cells round the violations found by name"
+    }
+    set_placement_padding -instances $padded -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
@@ -128,7 +257,7 @@ proc eco_unroute {nets} {
     }
     return $count
 }
-puts "eco nets changed [llength $changed] wires removed [eco_unroute [concat $changed [lsort -unique $neighbours]]]"
+puts "eco nets changed [llength $changed] wires removed [eco_unroute [concat $changed [lsort -unique $neighbours] $drc_nets]]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Detailed route with the flow's arguments
@@ -198,6 +327,7 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
 }
 eco_timing after
+eco_clock_report after
 
 # Violations that the route leaves (its own or the source database's) do not
 # stop the stage, as in the flow's route stage: sign-off's routing and drc

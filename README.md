@@ -124,8 +124,9 @@ Other targets:
 | `make tile-abstract` | Tile from RTL to GDS and its views for the array (LEF, Liberty per corner, netlist, SPEF) |
 | `make array-place`, `array-cts`, `array-route`, `array-final` | Array stages on the tile's views |
 | `make model-test` | The reference model's own tests and a check that the vectors are current |
-| `make signoff` | Every level from a clean checkout to GDS, a whole `signoff run` at each level, then shift power and IR, the reset simulation, both floorplan checks, scan shift and cell mix at both levels, flat skew and flat timing; every part runs and the target fails if any did |
-| `make array-eco` | Timing ECO on the array's routed database (repair, incremental route, final stage) in the flow variant `eco` |
+| `make signoff` | Every level from a clean checkout to GDS (the array through its ECO stage), a whole `signoff run` at each level, then shift power and IR, the reset simulation, both floorplan checks, scan shift and cell mix at both levels, flat skew and flat timing; every part runs and the target fails if any did |
+| `make array-base-parasitics` | Sign-off's extraction of the flow's final array (flow variant `base`), which the ECO stage times with |
+| `make array-eco` | ECO stage on the array's final database, in the flow variant `eco` (flow/common/eco.tcl): one more pad before the strip's clock tree, slew repair, setup and hold repair, the route's leftover violations rerouted with their cells padded, an incremental global and detailed route, then the final stage, GDS and pictures. Sign-off (`signoff/array.toml`, `-D variant=base` for the layout before it) and the project's checks judge this layout |
 | `make array-vt-eco` | Vt-flavour ECO on the array's final database with sign-off's parasitics, no rerouting, in the flow variant `vt`; not usable yet: it stops on its own check (`runs/array_signoff_channels.rst`) |
 
 On this machine (15 cores) the tile took 1 h 24 min from RTL to its views
