@@ -12,6 +12,9 @@
 # reroute the route's leftover violations.
 
 ECO_VARIANT ?= eco
+# The flow variant whose database the ECO starts from (another ECO's, for a
+# second round)
+ECO_SOURCE_VARIANT ?= base
 ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 0
 ECO_THREADS ?= 12
@@ -54,7 +57,7 @@ array-base-parasitics:
 tile-eco array-eco: %-eco:
 	mkdir -p $(call eco_results,$*)
 	$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ECO_SOURCE=$(call orfs_results,$(call eco_work,$*),$*)/$(call eco_setting,ECO_SOURCE,$*).odb \
+		ECO_SOURCE=$(call eco_work,$*)/results/asap7/$*/$(ECO_SOURCE_VARIANT)/$(call eco_setting,ECO_SOURCE,$*).odb \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		ECO_SPEF_DIR=$(call eco_setting,ECO_SPEF_DIR,$*) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 		ECO_REPAIR_DESIGN=$(call eco_setting,ECO_REPAIR_DESIGN,$*) \
