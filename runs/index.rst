@@ -224,3 +224,27 @@ extraction. Area is the cell area without fill and taps.
      - 
      - 14 route violations, 4 shorts, no DRC marker in the windows run
      - 4,197 (top's own cells)
+   * - Array, ECO stage (``array_eco``)
+     - Repair on sign-off's extraction, before routing (ECO session)
+     - +8.5
+     - 0.00
+     - +6.9
+     - 
+     - 
+     - 
+   * - Array, ECO stage
+     - Incremental route and final stage (flow's extraction)
+     - -84.2
+     - -0.22
+     - +6.6
+     - 
+     - 1 (router's count after iteration 8)
+     - 4,200 (top's own cells)
+   * - Array, ECO stage
+     - Whole sign-off run (sign-off's figures): SIGNOFF FAIL, 24 checks passed; flat skew 87.1 ps at SS
+     - -84.2
+     - 
+     - met in both modes
+     - 
+     - 1 route violation, LVS clean, no DRC marker in the windows run
+     - 4,200 (top's own cells)

@@ -22,23 +22,23 @@ workload's mapping are in `doc/`. The run records are in `runs/`.
 Figures are from the runs named in the last column, whose records are in
 `runs/`. Tile figures come from the whole sign-off runs of the routed tile
 and the project's scripts on it; array figures from the latest whole
-sign-off run of the routed array and the project's scripts on its final
-netlist (`array_signoff_channels`), where older runs are not named.
+sign-off run of the routed array after its ECO stage and the project's
+scripts on its final netlist (`array_eco`), where older runs are not named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array -23.5 ps at SS (4 endpoints, sign-off with the tile's views); no flat-timing result yet on this layout (-32.3 ps flat, equal to sign-off, on the previous one) | `array_signoff_channels`, `array_signoff_m6` |
-| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array -0.5 ps at FF in `shift` (1 endpoint, `scan_in[4]` into a tile), every other hold item met (sign-off) | `array_signoff_channels` |
+| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array not met: -84.2 ps at SS on 3 endpoints (the strip's reset fan-out, through a buffer of the ECO's slew repair), equal in sign-off and flat timing; -23.5 ps before the ECO | `array_eco`, `array_signoff_channels` |
+| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array met in both modes at every corner (sign-off; -0.5 ps at FF in `shift` before the ECO) | `array_eco` |
 | Input pixels per cycle at II = 1 | >= 8 | 8.0 | bench `workload` |
 | MACs per cycle at II = 1 | >= 32 | 32.0 (29 reach an output pixel) | bench `workload` |
 | Tile static IR drop (workload) | <= 0.5% | 0.071% | `tile_signoff` |
-| Array static IR drop | <= 1.9% | not met: VSS 2.41% with the workload, at the strip's west end; VDD passes | `array_signoff_channels` |
-| Shift-mode IR drop | <= 2.4% in total | array 1.32% VDD, 1.68% VSS (63.04 mW); tile 0.024% | `array_signoff_channels`, `shift_power` |
-| Core-clock skew over all registers | <= 100 ps | not met: flat 118.8 ps at SS and 101.5 ps at TT, met at FF (94.7 ps) on the routed array (`make clock-skew`); 137.1 ps at SS before the channel branches; tile alone 40.6 ps at SS | `array_signoff_channels`, `array_signoff_m6`, `flat_timing` |
-| SLVT share | <= 35% of cells | tile 30.60%, array's own cells 21.66% (`make cell-mix-tile`, `cell-mix-array`) | `array_route`, `array_signoff_channels` |
-| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers), array's own cells 2.06% (881) | `array_route`, `array_signoff_channels` |
+| Array static IR drop | <= 1.9% | not met: VSS 2.40% with the workload, at the strip's west end; VDD passes | `array_eco` |
+| Shift-mode IR drop | <= 2.4% in total | array worst 1.68% (63.05 mW; 1.32% VDD, 1.68% VSS before the ECO); tile 0.024% | `array_eco`, `shift_power` |
+| Core-clock skew over all registers | <= 100 ps | flat 87.1 ps at SS, 71.7 ps at FF, 74.8 ps at TT (`make clock-skew`), after the ECO's pad before the strip's tree; 118.8 ps at SS before it; tile alone 40.6 ps at SS | `array_eco`, `array_signoff_channels`, `flat_timing` |
+| SLVT share | <= 35% of cells | tile 30.60%, array's own cells 21.64% (`make cell-mix-tile`, `cell-mix-array`) | `array_route`, `array_eco` |
+| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers), array's own cells 2.06% (882) | `array_route`, `array_eco` |
 | Scan chain balance | within 10% | 952 to 957 flops in all 37 chains | `array_placement` |
-| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) and on the routed array's, all 37 chains (`make scan-check-array`) | `array_route`, `array_signoff_channels` |
+| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) and on the routed array's, all 37 chains (`make scan-check-array`) | `array_route`, `array_eco` |
 | No control output unknown after reset | Icarus, four-state | passes (`make reset-check`) | |
 | Tile starting utilization | 58% | 57.6% at the floorplan | `tile_routed` |
 | Channels between tiles | <= 10 um | 9.936 and 8.640 um | `array_placement` |
@@ -46,7 +46,7 @@ netlist (`array_signoff_channels`), where older runs are not named.
 | Top's own instances | about 15,000 | 21,458 synthesized, 23,025 placed | `top_synthesis` |
 | Tile placed WNS at SS | >= -50 ps | +25.7 ps | `tile_routed` |
 | DRC and LVS, tile | clean | clean | `tile_signoff` |
-| DRC and LVS, array | clean | not met: 4 shorts and 14 router-rule violations at three spots (the channel between tile rows 0 and 1, the strip's top edge); no DRC marker in the 186 of 930 windows that sign-off's deck ran on | `array_signoff_channels` |
+| DRC and LVS, array | clean | not met: LVS clean; 1 router-rule violation (M2 spacing between a net and tile u_tile_r0c0's obstruction), 14 with 4 LVS shorts before the ECO; DRC deck: see `array_eco` | `array_eco` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100% | `tile_signoff` |
 
 The figures come from the RTL of commit 6fb5f72, which later commits leave
@@ -62,26 +62,27 @@ The design is not signed off. The tile is routed, and its whole `signoff
 run` gives SIGNOFF PASS (27 checks passed, `runs/tile_signoff.rst`), with
 power and IR drop judged for the functional workload only.
 
-The array's latest layout (`runs/array_signoff_channels.rst`) has the tiles'
-M6 open to the top, a 28.08 um strip, placement density 0.65, and the clock
-tree of `runs/array_channel_clock.rst`: the top's 78 registers and clock
-gates in the channels between tile rows leave the tree builder's net and get
-branches of their own up the west margin, so the strip's tree stays in the
-strip. It is routed (14 violations in the router's count after its 9
-iterations, 2 h 29 min at 13 threads), has a final database and GDS with the
-tile's GDS merged, and has had a whole `signoff run`: SIGNOFF FAIL with 23 checks passed, where
-the only failed check, drc, failed on its stale pending row alone (no
-marker in the windows the deck ran on; the row is removed). What
-fails is listed in `signoff/pending` with its figure: 14 route violations
-and 4 LVS shorts at three spots (one in the channel between tile
-rows 0 and 1, two at the strip's top edge); setup -23.5 ps at SS on 4
-endpoints (the strip's reset fan-out) and hold -0.5 ps at FF in shift on one
-endpoint, every other hold item met; slew over the 320 ps limit on 79 long
-signal wires of the strip; IR drop 2.41% on VSS; and a flat core-clock skew
-of 118.8 ps at SS and 101.5 ps at TT (94.7 ps at FF passes). The previous
-layout, the same placement with the older tree (`runs/array_signoff_m6.rst`),
-had setup -32.3 ps, hold -14.3 ps, 144 route violations, 8 DRC markers, 26
-shorts, VSS drop 2.55% and a flat skew of 137.1 ps at SS.
+The array's signed layout is the ECO stage's (`runs/array_eco.rst`) on
+the routed layout of `runs/array_signoff_channels.rst` (tiles' M6 open to
+the top, a 28.08 um strip, placement density 0.65, the top's clock
+branches to the channels). The ECO, timed on sign-off's extraction, put one
+more pad before the strip's clock tree, repaired slew, setup and hold, and
+rerouted the base route's leftover violations with their cells padded; an
+incremental global and detailed route (2 h 15 min at 13 threads) left 1
+violation. Its whole `signoff run` ends SIGNOFF FAIL with 24 checks
+passed: lvs, now clean, failed only on its stale pending row (removed); drc
+passes. What fails is listed in `signoff/pending` with its figure: 1 route
+violation (M2 spacing at the edge of u_tile_r0c0); setup -84.2 ps at SS on 3
+endpoints of the strip's reset fan-out, through a buffer that the ECO's
+slew repair placed on estimated wires; slew over 320 ps on 52 pins (worst
+890.5 ps on a net rerouted where the ECO padded cells); VSS drop 2.40%;
+and, in flat timing only, hold -0.3 ps at FF on one path from a tile into
+the strip. Every hold item of sign-off passes, and flat core-clock skew
+passes at every corner (87.1 ps at SS). Before the ECO the same layout had
+setup -23.5 ps, hold -0.5 ps, 14 route violations, 4 LVS shorts, 79 slew
+pins and a flat skew of 118.8 ps at SS. A second ECO round on the ECO
+layout's own extraction (setup +2.6 ps before routing) was stopped in its
+detailed route and left no database.
 
 The tile's views carry no slew limit on their inputs, so flat timing with
 every tile's netlist is the reference on paths into the tiles; both array
@@ -136,8 +137,9 @@ detailed route 2 h 29 min at 13 threads with the clock branches to the
 channels (`runs/array_signoff_channels.rst`; 3 h 53 min without them in
 `runs/array_signoff_m6.rst`, 3 h 25 min and about 4 h 35 min at 14 threads
 in the two earlier builds), its
-final stage 10 minutes, and a whole sign-off run of the array 36 minutes at
-`-j 10`.
+final stage 10 minutes, the ECO stage 2 h 31 min at 13 threads (2 h 15
+min of it the incremental detailed route, `runs/array_eco.rst`), and a
+whole sign-off run of the array 36 minutes at `-j 10`.
 
 Results go to `build/`, which is never committed. The vectors in
 `tests/cases` are generated by `tests/gen_cases.py` from the programs beside
