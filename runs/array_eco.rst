@@ -68,7 +68,7 @@ The ECO's session, with sign-off's SS and FF extraction and the flow's SDC
 .. code-block:: text
 
    step            slow setup WNS  fast hold WNS (ps)
-   before          -23.5           -8.7 (the flow SDC's scan-input stand-in)
+   before          -23.5           -8.7
    clock pad       -23.5           +3.5
    repair_design   -13.7           +3.5
    repair_timing   +8.5            +6.9
