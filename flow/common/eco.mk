@@ -69,6 +69,23 @@ tile-eco array-eco: %-eco:
 	$(call eco_orfs,$*) do-finish do-gds 2>&1 | tee $(call eco_work,$*)/make_eco_final.log
 	$(MAKE) --no-print-directory $*-eco-figures
 
+# Second round, on the first round's routed layout and sign-off's extraction
+# of it. The first round's slew repair had put a BUFx2 on a branch of the
+# reset fan-out on estimated wires, which came out 37.7 fF once routed
+# (setup -84.2 ps at SS); this round sees that wire. Its hold margin is 12 ps
+# because flat timing read a tile-to-strip hold path at FF 6.9 ps worse than
+# sign-off with the tile's views did (-0.3 ps against +6.6 ps), and its setup
+# margin of 10 ps leaves room for the new wires (runs: array_eco).
+.PHONY: array-eco-parasitics array-eco2
+array-eco-parasitics:
+	signoff run signoff/array.toml --only parasitics -D variant=eco --out $(BUILD)/signoff/array-eco-timing -j $(NUM_CORES)
+
+array-eco2:
+	$(MAKE) --no-print-directory array-eco ECO_VARIANT=eco2 ECO_SOURCE_VARIANT=eco \
+		ECO_SPEF_DIR=$(BUILD)/signoff/array-eco-timing/parasitics ECO_CLOCK_PADS=0 \
+		ECO_DRC_REPORT=$(ARRAY_WORK)/reports/asap7/array/eco/eco_route_drc.rpt \
+		ECO_HOLD_MARGIN=12 ECO_SETUP_MARGIN=10
+
 # Figures and pictures of the ECO stage's final database, in folders of the
 # flow variant
 eco_figures_dirs = FIGURES_DIR=$(call eco_work,$(1))/figures/$(ECO_VARIANT) \
@@ -106,3 +123,18 @@ array-vt-eco: %-vt-eco:
 		VT_ECO_SETUP_GUARD=$(VT_ECO_SETUP_GUARD) VT_ECO_BREAK=$(VT_ECO_BREAK) \
 		'CORNERS=slow fast typical' 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(vt_eco_typical_tile)'
 	$(call vt_eco_orfs,$*) do-6_report do-gds 2>&1 | tee $(call eco_work,$*)/make_vt_eco_final.log
+
+# Grid ECO on the array's routed database (flow/array/grid_eco.tcl): a twin
+# of each M8 and M9 strap, in the flow variant GRID_ECO_VARIANT, from the
+# routed database of GRID_ECO_SOURCE_VARIANT; no signal net changes
+GRID_ECO_VARIANT ?= eco_grid
+GRID_ECO_SOURCE_VARIANT ?= eco2
+grid_eco_orfs = $(call orfs,$(ARRAY_CONFIG) $(ARRAY_ARGS),$(ARRAY_WORK)) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=$(GRID_ECO_VARIANT)
+.PHONY: array-grid-eco
+array-grid-eco:
+	mkdir -p $(ARRAY_WORK)/results/asap7/array/$(GRID_ECO_VARIANT)
+	$(grid_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/array/grid_eco.tcl RUN_LOG_NAME_STEM=grid_eco \
+		ECO_SOURCE=$(ARRAY_WORK)/results/asap7/array/$(GRID_ECO_SOURCE_VARIANT)/5_route.odb \
+		2>&1 | tee $(ARRAY_WORK)/make_grid_eco.log
+	$(grid_eco_orfs) do-finish do-gds 2>&1 | tee $(ARRAY_WORK)/make_grid_eco_final.log
+	$(MAKE) --no-print-directory array-eco-figures ECO_VARIANT=$(GRID_ECO_VARIANT)
