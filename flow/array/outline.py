@@ -33,7 +33,9 @@ BUMP_PAD = 16.0
 
 # Top straps. M8 and M9 run in VDD/VSS pairs at a quarter of the bump pitch,
 # placed so that each pad has one strap of either net 3.125 um off its centre.
-# M7 has a pair every 24 um over the tiles, the widest pitch that keeps the
+# The grid ECO on the routed array (flow/array/grid_eco.tcl) adds a twin of
+# each M8 and M9 strap a quarter pitch further on; feed points stay on the
+# straps named here. M7 has a pair every 24 um over the tiles, the widest pitch that keeps the
 # spread along a tile's M6 pins under 0.1%.
 STRAPS = {
     "M7": {"width": 0.544, "pitch": 24.0, "vdd": 6.0},

@@ -1,5 +1,8 @@
 # Array power grid: cell rails up to M6 in the strip and channels, M7 over
 # everything, M8 and M9 under the bumps. The tiles join at their M6 pins.
+# The signed layout has twice these M8 and M9 straps: the grid ECO on the
+# routed array (flow/array/grid_eco.tcl) adds a twin to each. The grid here
+# stays as it was built, so that the ECO's input is rebuilt unchanged.
 
 source $::env(ARRAY_OUTLINE_TCL)
 set core [[ord::get_db_block] getCoreArea]
