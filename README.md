@@ -125,9 +125,11 @@ Other targets:
 | `make tile-abstract` | Tile from RTL to GDS and its views for the array (LEF, Liberty per corner, netlist, SPEF) |
 | `make array-place`, `array-cts`, `array-route`, `array-final` | Array stages on the tile's views |
 | `make model-test` | The reference model's own tests and a check that the vectors are current |
-| `make signoff` | Every level from a clean checkout to GDS (the array through its ECO stage), a whole `signoff run` at each level, then shift power and IR, the reset simulation, both floorplan checks, scan shift and cell mix at both levels, flat skew and flat timing; every part runs and the target fails if any did |
+| `make signoff` | Every level from a clean checkout to GDS (the array through both ECO rounds and the grid ECO), a whole `signoff run` at each level, then shift power and IR, the reset simulation, both floorplan checks, scan shift and cell mix at both levels, flat skew and flat timing; every part runs and the target fails if any did |
 | `make array-base-parasitics` | Sign-off's extraction of the flow's final array (flow variant `base`), which the ECO stage times with |
-| `make array-eco` | ECO stage on the array's final database, in the flow variant `eco` (flow/common/eco.tcl): one more pad before the strip's clock tree, slew repair, setup and hold repair, the route's leftover violations rerouted with their cells padded, an incremental global and detailed route, then the final stage, GDS and pictures. Sign-off (`signoff/array.toml`, `-D variant=base` for the layout before it) and the project's checks judge this layout |
+| `make array-eco` | ECO stage on the array's final database, in the flow variant `eco` (flow/common/eco.tcl): one more pad before the strip's clock tree, slew repair, setup and hold repair, the route's leftover violations rerouted with their cells padded, an incremental global and detailed route, then the final stage, GDS and pictures |
+| `make array-eco-parasitics`, `array-eco2` | Sign-off's extraction of the first round's layout, and a second round of the same stage on it (flow variant `eco2`: no clock pad, hold margin 12 ps, setup margin 10 ps) |
+| `make array-grid-eco` | Grid ECO on the second round's routed database, in the flow variant `eco_grid` (flow/array/grid_eco.tcl): a twin of each M8 and M9 strap with the grid's own V7 and V8 arrays, no signal net touched, then the final stage, GDS and pictures. Sign-off (`signoff/array.toml`; `-D variant=base`, `eco` or `eco2` for the layouts before it) and the project's checks judge this layout |
 | `make array-vt-eco` | Vt-flavour ECO on the array's final database with sign-off's parasitics, no rerouting, in the flow variant `vt`; not usable yet: it stops on its own check (`runs/array_signoff_channels.rst`) |
 
 On this machine (15 cores) the tile took 1 h 24 min from RTL to its views
