@@ -447,7 +447,11 @@ pins and the strip's cells. The array's grid has M7 straps at most 24 um
 apart over the tiles, which keeps the spread along each tile's M6 pins small,
 and M8 and M9 straps fed from bumps on a 50 um grid outside the notch, with
 VDD and VSS alternating, so each rail has one bump per 5,000 um2. Sign-off
-feeds each bump over its pad area.
+feeds each bump over its pad area. The M8 and M9 straps are 1.6 um wide;
+the routed array has two of each net in every 12.5 um, a VDD/VSS pair from
+the floorplan's grid and a twin of each added by the grid ECO on the routed
+database, since with one pair the VSS drop at the strip's west end, the
+point farthest from a VSS bump, was 2.40%.
 
 Budgets
 -------

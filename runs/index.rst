@@ -248,3 +248,27 @@ extraction. Area is the cell area without fill and taps.
      - 
      - 1 route violation, LVS clean, no DRC marker in the windows run
      - 4,200 (top's own cells)
+   * - Array, second ECO round (``array_eco_grid``)
+     - Repair on sign-off's extraction of the first round, before routing (ECO session)
+     - +18.5
+     - 0.00
+     - +12.0
+     - 
+     - 
+     - 
+   * - Array, second ECO round
+     - Incremental route and final stage (flow's extraction)
+     - +19.0
+     - 0.00
+     - +11.7
+     - 
+     - 1 (router's count after iteration 8)
+     - 4,211 (top's own cells)
+   * - Array, grid ECO (``array_eco_grid``)
+     - Whole sign-off run (sign-off's figures): SIGNOFF OPEN, 27 checks passed; IR VSS 1.41%; flat skew 86.5 ps at SS
+     - +18.9
+     - 
+     - +11.7
+     - 
+     - 1 route violation, LVS clean, no DRC marker in the windows run
+     - 4,211 (top's own cells)

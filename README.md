@@ -22,23 +22,24 @@ workload's mapping are in `doc/`. The run records are in `runs/`.
 Figures are from the runs named in the last column, whose records are in
 `runs/`. Tile figures come from the whole sign-off runs of the routed tile
 and the project's scripts on it; array figures from the latest whole
-sign-off run of the routed array after its ECO stage and the project's
-scripts on its final netlist (`array_eco`), where older runs are not named.
+sign-off run of the routed array after two ECO rounds and the grid ECO, and
+the project's scripts on its final netlist (`array_eco_grid`), where older
+runs are not named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array not met: -84.2 ps at SS on 3 endpoints (the strip's reset fan-out, through a buffer of the ECO's slew repair), equal in sign-off and flat timing; -23.5 ps before the ECO | `array_eco`, `array_signoff_channels` |
-| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array met in both modes at every corner (sign-off; -0.5 ps at FF in `shift` before the ECO) | `array_eco` |
+| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array +18.9 ps at SS in sign-off, all corners met; flat timing +4.2 ps at SS (strip into u_tile_r2c1); -84.2 ps after the first ECO round, -23.5 ps before it | `array_eco_grid`, `array_eco` |
+| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array +11.7 ps at FF in both modes (sign-off), flat +2.5 ps at FF in `func` (tile into strip; -0.3 ps after the first ECO round) | `array_eco_grid` |
 | Input pixels per cycle at II = 1 | >= 8 | 8.0 | bench `workload` |
 | MACs per cycle at II = 1 | >= 32 | 32.0 (29 reach an output pixel) | bench `workload` |
 | Tile static IR drop (workload) | <= 0.5% | 0.071% | `tile_signoff` |
-| Array static IR drop | <= 1.9% | not met: VSS 2.40% with the workload, at the strip's west end; VDD passes | `array_eco` |
-| Shift-mode IR drop | <= 2.4% in total | array worst 1.68% (63.05 mW; 1.32% VDD, 1.68% VSS before the ECO); tile 0.024% | `array_eco`, `shift_power` |
-| Core-clock skew over all registers | <= 100 ps | flat 87.1 ps at SS, 71.7 ps at FF, 74.8 ps at TT (`make clock-skew`), after the ECO's pad before the strip's tree; 118.8 ps at SS before it; tile alone 40.6 ps at SS | `array_eco`, `array_signoff_channels`, `flat_timing` |
-| SLVT share | <= 35% of cells | tile 30.60%, array's own cells 21.64% (`make cell-mix-tile`, `cell-mix-array`) | `array_route`, `array_eco` |
-| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers), array's own cells 2.06% (882) | `array_route`, `array_eco` |
+| Array static IR drop | <= 1.9% | VSS 1.41%, VDD 1.01% with the workload, after the grid ECO doubled the M8 and M9 straps (VSS 2.40% before, at the strip's west end) | `array_eco_grid` |
+| Shift-mode IR drop | <= 2.4% in total | array worst 1.12% VSS, 0.98% VDD (63.06 mW; 1.68% before the grid ECO); tile 0.024% | `array_eco_grid`, `shift_power` |
+| Core-clock skew over all registers | <= 100 ps | flat 86.5 ps at SS, 70.6 ps at FF, 73.7 ps at TT (`make clock-skew`), after the first ECO round's pad before the strip's tree; 118.8 ps at SS before it; tile alone 40.6 ps at SS | `array_eco_grid`, `array_signoff_channels`, `flat_timing` |
+| SLVT share | <= 35% of cells | tile 30.60%, array's own cells 21.55% (`make cell-mix-tile`, `cell-mix-array`) | `array_route`, `array_eco_grid` |
+| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers), array's own cells 2.30% (1,023) | `array_route`, `array_eco_grid` |
 | Scan chain balance | within 10% | 952 to 957 flops in all 37 chains | `array_placement` |
-| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) and on the routed array's, all 37 chains (`make scan-check-array`) | `array_route`, `array_eco` |
+| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) and on the routed array's, all 37 chains (`make scan-check-array`) | `array_route`, `array_eco_grid` |
 | No control output unknown after reset | Icarus, four-state | passes (`make reset-check`) | |
 | Tile starting utilization | 58% | 57.6% at the floorplan | `tile_routed` |
 | Channels between tiles | <= 10 um | 9.936 and 8.640 um | `array_placement` |
@@ -46,7 +47,7 @@ scripts on its final netlist (`array_eco`), where older runs are not named.
 | Top's own instances | about 15,000 | 21,458 synthesized, 23,025 placed | `top_synthesis` |
 | Tile placed WNS at SS | >= -50 ps | +25.7 ps | `tile_routed` |
 | DRC and LVS, tile | clean | clean | `tile_signoff` |
-| DRC and LVS, array | clean | not met: LVS clean; 1 router-rule violation (M2 spacing between a net and tile u_tile_r0c0's obstruction), 14 with 4 LVS shorts before the ECO; DRC deck: see `array_eco` | `array_eco` |
+| DRC and LVS, array | clean | not met: LVS clean and drc passes; 1 router-rule violation (M2 spacing between a net and tile u_tile_r0c0's obstruction), 14 with 4 LVS shorts before the ECO rounds | `array_eco_grid` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100% | `tile_signoff` |
 
 The figures come from the RTL of commit 6fb5f72, which later commits leave
@@ -62,27 +63,29 @@ The design is not signed off. The tile is routed, and its whole `signoff
 run` gives SIGNOFF PASS (27 checks passed, `runs/tile_signoff.rst`), with
 power and IR drop judged for the functional workload only.
 
-The array's signed layout is the ECO stage's (`runs/array_eco.rst`) on
-the routed layout of `runs/array_signoff_channels.rst` (tiles' M6 open to
-the top, a 28.08 um strip, placement density 0.65, the top's clock
-branches to the channels). The ECO, timed on sign-off's extraction, put one
-more pad before the strip's clock tree, repaired slew, setup and hold, and
-rerouted the base route's leftover violations with their cells padded; an
-incremental global and detailed route (2 h 15 min at 13 threads) left 1
-violation. Its whole `signoff run` ends SIGNOFF FAIL with 24 checks
-passed: lvs, now clean, failed only on its stale pending row (removed); drc
-passes. What fails is listed in `signoff/pending` with its figure: 1 route
-violation (M2 spacing at the edge of u_tile_r0c0); setup -84.2 ps at SS on 3
-endpoints of the strip's reset fan-out, through a buffer that the ECO's
-slew repair placed on estimated wires; slew over 320 ps on 52 pins (worst
-890.5 ps on a net rerouted where the ECO padded cells); VSS drop 2.40%;
-and, in flat timing only, hold -0.3 ps at FF on one path from a tile into
-the strip. Every hold item of sign-off passes, and flat core-clock skew
-passes at every corner (87.1 ps at SS). Before the ECO the same layout had
-setup -23.5 ps, hold -0.5 ps, 14 route violations, 4 LVS shorts, 79 slew
-pins and a flat skew of 118.8 ps at SS. A second ECO round on the ECO
-layout's own extraction (setup +2.6 ps before routing) was stopped in its
-detailed route and left no database.
+The array's signed layout is the grid ECO's (`runs/array_eco_grid.rst`)
+after two rounds of the ECO stage (`runs/array_eco.rst` and the same record)
+on the routed layout of `runs/array_signoff_channels.rst` (tiles' M6 open
+to the top, a 28.08 um strip, placement density 0.65, the top's clock
+branches to the channels). The first round put one more pad before the
+strip's clock tree, repaired slew, setup and hold, and rerouted the base
+route's leftover violations. The second, timed on sign-off's extraction of
+the first round's layout, swapped to SLVT the slew-repair buffer on the
+reset fan-out that had cost the first round 84 ps of setup, among 13
+resized cells, and added 141
+hold buffers at a 12 ps margin; its incremental route (2 h 33 min at 12
+threads) left 1 violation. The grid ECO added a twin to each M8 and M9
+strap, which took the strip's VSS drop from 2.40% to 1.41% without touching
+a signal net. Its whole `signoff run` ends SIGNOFF OPEN: 27 checks passed,
+and all that fails is listed in `signoff/pending` with its figure: 1 route
+violation (M2 spacing between the net exits[15] and the edge of
+u_tile_r0c0, the same spot after both rounds) and slew over 320 ps on 45
+pins at SS (worst 417.3 ps, inputs of repair buffers on the top's long
+wires). Setup (+18.9 ps at SS) and hold (+11.7 ps at FF) pass in both
+modes at every corner, IR drop passes for both workloads, LVS is clean and
+drc passes. Flat timing passes setup (+4.2 ps at SS) and hold (+2.5 ps at
+FF) and fails on the same slew pins; flat core-clock skew passes at every
+corner (86.5 ps at SS).
 
 The tile's views carry no slew limit on their inputs, so flat timing with
 every tile's netlist is the reference on paths into the tiles; both array
@@ -140,8 +143,10 @@ channels (`runs/array_signoff_channels.rst`; 3 h 53 min without them in
 `runs/array_signoff_m6.rst`, 3 h 25 min and about 4 h 35 min at 14 threads
 in the two earlier builds), its
 final stage 10 minutes, the ECO stage 2 h 31 min at 13 threads (2 h 15
-min of it the incremental detailed route, `runs/array_eco.rst`), and a
-whole sign-off run of the array 36 minutes at `-j 10`.
+min of it the incremental detailed route, `runs/array_eco.rst`), its
+second round 2 h 39 min at 12 threads and the grid ECO 5 minutes
+(`runs/array_eco_grid.rst`), and a whole sign-off run of the array 36
+minutes at `-j 10` (58 minutes at `-j 8` beside the flat checks).
 
 Results go to `build/`, which is never committed. The vectors in
 `tests/cases` are generated by `tests/gen_cases.py` from the programs beside
