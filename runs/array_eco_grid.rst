@@ -69,8 +69,10 @@ Grid ECO
 Sign-off of the first round's layout read a VSS drop of 2.40% at the
 strip's west end (limit 1.9%), where the nearest VSS feed points lie 60
 um and more away, under the bumps at (25, 75) and (75, 25) um.
-OpenROAD's analyze_power_grid, run by hand on that layout with sign-off's
-power and feed points, read the same 2.40%, and 1.42% with the sheet
+OpenROAD's analyze_power_grid, run by hand on that layout with a script
+edited from the one that sign-off generated for its ir check (its power
+list and feed points; kept outside the repository, an exploration that
+stands in for no check), read the same 2.40%, and 1.42% with the sheet
 resistance of M8 and M9 divided by 2.5 (1.91% with that of M5 and M6
 divided by 3, 2.11% with that of M7 divided by 3): the drop lay mainly in
 the M8 and M9 straps (1.6 um wide, a VDD/VSS pair every 12.5 um), and

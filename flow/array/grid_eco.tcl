@@ -12,10 +12,8 @@
 # crosses no strap of its net in full, is left out.
 #
 # Sign-off's static analysis of the first ECO round's layout read 2.40% of
-# VSS drop at the strip's west end with the single straps. OpenROAD's
-# analyze_power_grid, run by hand on that layout with sign-off's power and
-# feed points, read the same 2.40%, and 1.41% with the twins added by this
-# stage (runs: array_eco_grid).
+# VSS drop at the strip's west end with the single straps, and 1.41% on
+# this stage's layout (runs: array_eco_grid).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
