@@ -139,10 +139,10 @@ array's rows of ``runs/signoff.csv``.
 The pins over the slew limit are inputs of the flow's repair buffers
 (wire*), of scan-output repeaters, of tile configuration pins
 (u_tile_r2c0/cfg_data[42], u_tile_r1c2/cfg_addr[0] and others) and two
-D pins of entry line 5. Read from the final database: 33 of the 45 nets are
+D pins of entry line 5. Read from the final database: 35 of the 45 nets are
 driven by a BUFx16f or BUFx12f already, and their pins span 90 to 126 um
-(half-perimeter), about a tile's width, between repeaters in the channels
-on either side of a tile, where no cell can stand. The slew is the wire's
+(half-perimeter); most of them cross a tile between repeaters in the
+channels on either side, and no cell can stand over a tile. The slew is the wire's
 own, so a bigger driver does not cure it; a wider wire rule on the layers
 over the tiles for these nets, or repeater sites inside the tiles, would.
 The second round's slew repair saw 125 violations with its 10% margin and
