@@ -143,8 +143,11 @@ D pins of entry line 5. Read from the final database: 35 of the 45 nets are
 driven by a BUFx16f or BUFx12f already, and their pins span 90 to 126 um
 (half-perimeter); most of them cross a tile between repeaters in the
 channels on either side, and no cell can stand over a tile. The slew is the wire's
-own, so a bigger driver does not cure it; a wider wire rule on the layers
-over the tiles for these nets, or repeater sites inside the tiles, would.
+own, so a bigger driver does not cure it. Their routes, read from the
+final DEF, run 150 to 220 um in all, mostly on M3 or M5 up the channels
+(net1117 into wire1116/A: 111 um on M3, 29 um on M4, 36 um on M2), longer
+than the span that the slew repair estimates from. More repeaters in the
+channels, or a wider wire rule for these nets, would cure it.
 The second round's slew repair saw 125 violations with its 10% margin and
 inserted 12 buffers.
 
