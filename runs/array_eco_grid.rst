@@ -118,9 +118,9 @@ array's rows of ``runs/signoff.csv``.
                u_config_decoder/cfg_valid[6]), hold +11.7 ps at FF
                (u_stream_output/stage5_results[71] to [92], a scan path);
                -84.2 ps and +6.6 ps after the first round
-   ir          VDD 1.01% (7.09 mV), VSS 1.41% (9.86 mV) at the strip's west
-               end (3.564, 13.5 um), limit 1.9% (2.40% VSS after the first
-               round)
+   ir          VDD 1.01% (7.09 mV at (64.179, 22.95) um), VSS 1.41% (9.86 mV
+               at the strip's west end, (3.564, 13.5) um), limit 1.9% (2.40%
+               VSS after the first round)
    power       66.28 mW with the workload
    lvs         passes: no short, no open
    drc         passes: no marker in the 186 of the die's 930 windows that the
