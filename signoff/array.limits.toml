@@ -60,3 +60,9 @@ min = 8.0
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 32.0
+
+# outline fixed at RTL freeze: bounding box 291.168 x 302.400 um
+[[goal]]
+figure = "die_area_um2"
+min = 88049.1
+max = 88049.3

@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: 83.808 x 84.240 um
+[[goal]]
+figure = "die_area_um2"
+min = 7059.9
+max = 7060.1

@@ -15,10 +15,11 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/cgra_pkg.sv \
 export SDC_FILE = $(PROJECT_ROOT)/constraints/tile_func.sdc
 export FLOW_SDC = $(SDC_FILE)
 
-# Floorplan: scan flip-flops first, then a square outline at the starting
-# utilization (TILE_OUTLINE = "width height" in um fixes it instead), then pins
+# Floorplan: scan flip-flops first, then the outline fixed at RTL freeze
+# (TILE_OUTLINE = "width height" in um; left empty, a square outline at the
+# starting utilization TILE_UTILIZATION is computed instead), then pins
 export TILE_UTILIZATION ?= 0.58
-export TILE_OUTLINE ?=
+export TILE_OUTLINE ?= 83.808 84.240
 export TILE_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_TILE)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_TILE)/pins.tcl
