@@ -57,11 +57,11 @@ export PDN_TCL = $(ARRAY_FLOW)/pdn.tcl
 # net, which spans the whole array (RSZ-2008, no step for a wire over the
 # tiles), so repair follows placement. Its routability mode is off too,
 # because it counts the tiles' M1 to M6 as congested and finds over half of
-# the bins overflowed. With the depth-7 tile and the 23.76 um strip (61%
-# full) the placer diverged at a target density of 0.5 and 0.6 (wire length
-# from 0.23 m to 6 m) and converged at 0.7. The 28.08 um strip is about 51%
-# full, and 0.65 spreads the strip's cells further than 0.7 did.
-export PLACE_DENSITY ?= 0.65
+# the bins overflowed. The target density must stay above the strip's fill:
+# with the depth-7 tile and the 23.76 um strip (61% full) the placer
+# diverged at 0.5 and 0.6 (wire length from 0.23 m to 6 m) and converged at
+# 0.7.
+export PLACE_DENSITY ?= 0.70
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
@@ -107,6 +107,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(ARRAY_FLOW)/pre_grt.tcl
 # extra iterations (12 on M7), 0.20 on M4 and M6 with 0.15 on M7 left one on
 # M7, and 0.10 on M2 to M6 converged after one extra iteration.
 export ARRAY_LAYER_ADJUSTMENTS ?= M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10
+# A layer above MAX_ROUTING_LAYER in the global router's range at no
+# capacity, so that M7 counts as free over the tiles (flow/array/pre_grt.tcl)
+export ARRAY_GRT_SHELF_LAYER = M8
 export POST_GLOBAL_ROUTE_TCL = $(ARRAY_FLOW)/post_grt.tcl
 # Hold repair after the clock's last balancing at global route
 # (flow/array/grt_hold.tcl; 0 leaves it out). With the tiles' M6 open it took

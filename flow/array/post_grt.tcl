@@ -20,3 +20,15 @@ source $::env(FLOW_COMMON)/post_grt.tcl
 array_clock_skew
 set ::env(PATHS_STAGE) 5_1_grt
 source $::env(ARRAY_FLOW)/paths.tcl
+
+# The flow's range again for the detailed router, which reads it from the
+# database, and no guide above it
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set outside 0
+foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] > $top_level} { incr outside }
+    }
+}
+if {$outside} { utl::error FLW 941 "global route: $outside guides above $::env(MAX_ROUTING_LAYER)" }
