@@ -306,10 +306,12 @@ no other.
        47:32 and 63:48, ``II - 1`` in bits 67:64, ``stages - 1`` in bits
        71:68 and the exit mask in bits 83:72 (bit ``e`` enables exit ``e``).
        Beat 2: the lane map, entry ``e`` in bits ``6e+5:6e`` with the
-       lane in bits 2:0 and the delay in bits 5:3.
+       lane in bits 2:0 and the delay in bits 5:3. Other bits of both
+       payload beats are ignored.
    * - 3 start
      - 1
-     - None. Starts a nest with the loaded bounds and contexts.
+     - None. Starts a nest with the loaded bounds and contexts. After
+       power-up or scan shift, a loop packet must precede the first start.
 
 A packet is malformed when ``s_axis_tuser`` is clear on one of its beats,
 ``s_axis_tlast`` comes early or late against the length, the type is unknown,
@@ -355,7 +357,8 @@ In every advancing cycle the output unit takes the result field of each
 exit that the exit mask enables and whose result valid bit is set, in exit
 order 0 to 11, and appends it to
 the output stream. Each group of eight results forms one data beat, lane 0
-first, with ``m_axis_tkeep`` all ones. When a run ends, the remaining results
+first, with ``m_axis_tkeep`` all ones. A full data beat may leave before
+its run closes. When a run ends, the remaining results
 form a last data beat with ``m_axis_tkeep`` set for the filled lanes only, and
 the unused lanes are zero.
 
@@ -373,7 +376,7 @@ and ``m_axis_tkeep`` equal to ``16'h00ff``.
    * - Bits
      - Field
    * - 31:0
-     - Iterations issued by the run
+     - Iterations issued by the run, modulo 2^32
    * - 47:32
      - Data beats dropped since the previous status beat, saturating at 65535
    * - 48
@@ -419,5 +422,6 @@ Where requests meet
      - ``advance`` is cleared until the beat arrives. Results do not depend on
        the stall pattern.
    * - ``rst_n`` low during a transfer
-     - A beat handshaken on the first edge that samples ``rst_n`` low is
-       discarded. See the reset section of the specification.
+     - A beat on ``s_axis`` handshaken on the first edge that samples
+       ``rst_n`` low is discarded. A beat on ``m_axis`` handshaken on that
+       edge has been delivered. See the reset section of the specification.

@@ -61,9 +61,10 @@ result register or the register file.
        register and the register file.
 
 An operation issued in cycle ``t`` is visible in the result register from
-cycle ``t + 4``. The forward register is the operand A register, so a
-neighbor reading it in cycle ``t + 1`` sees the operand that was selected in
-cycle ``t``. The forward valid bit is the valid bit of the operation whose
+cycle ``t + 4``. A register-file entry that it writes is read from cycle
+``t + 4`` on. There is no bypass. The forward register is the operand A
+register, so a neighbor reading it in cycle ``t + 1`` sees the operand that
+was selected in cycle ``t``. The forward valid bit is the valid bit of the operation whose
 operand A sits in the forward register.
 
 The PE reads its context store one cycle ahead, with the slot of the
@@ -92,7 +93,8 @@ In an advancing cycle the operation in E0 is valid when its opcode is not
 NOP, ``stage_valid[stage]`` is set, and its predicate holds for the loop flags
 of its own iteration. The valid bit, the flags that the operation needs and
 its context fields travel with it to E3. The accumulator, the result register
-and the register file are written only by a valid operation in E3.
+and the register file are written only by a valid operation in E3, and the
+accumulator only by MAC.
 
 Context word
 ~~~~~~~~~~~~
@@ -134,7 +136,8 @@ Context word
        operation's iteration is set, 5 to 7 never
    * - 31:28
      - ``shift``
-     - Window position of the result and of a neighbor's addend
+     - Window position of a MAC or MUL result, of a neighbor's addend and of
+       operand source 11, all from this word. ALU results ignore it.
    * - 32
      - ``out``
      - Write the result register and set its valid bit
@@ -178,7 +181,8 @@ Context word
      - Result
    * - 0
      - NOP
-     - No operation; never valid
+     - No operation. It is never valid, but it loads the operand registers
+       like any other word.
    * - 1
      - ADD
      - ``A + B``, 16 bits, wrapping
@@ -251,9 +255,10 @@ The port handshake registers (``s_axis_tready``, the skid buffer valid and
 ``m_axis_tvalid``) are held in reset while ``rst_n``, ``rst_strip`` or
 ``rst_tiles`` is low, so a one-cycle reset holds them for three edges. No
 beat leaves from before a reset, and no beat is accepted while any logic
-behind the input port is in reset. A beat that is handshaken on the first
-edge that samples ``rst_n`` low is discarded. ``s_axis_tready`` can rise at
-the earliest on the edge after ``rst_tiles`` rises.
+behind the input port is in reset. What becomes of a beat handshaken on the
+first edge that samples ``rst_n`` low is given in the interface, under Where
+requests meet. ``s_axis_tready`` can rise at the earliest on the edge after
+``rst_tiles`` rises.
 
 Functional operation after scan shift starts with a reset.
 
