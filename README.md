@@ -28,8 +28,8 @@ runs are not named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS, all corners met; array +21.2 ps at SS in sign-off, all corners met; flat timing +16.9 ps at SS (port m_axis_tready into the strip; strip into tiles +40.3 ps, +4.2 ps before the fourth ECO round); -84.2 ps after the first ECO round, -23.5 ps before it | `array_eco4`, `array_eco_grid`, `array_eco` |
-| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps (FF) in `func` and `shift`; array +12.0 ps at FF in both modes (sign-off), flat +2.2 ps at FF in `func` (tile into strip; -0.3 ps after the first ECO round) | `array_eco4` |
+| Clock, `func` | 1.0 GHz at SS | tile setup slack +3.8 ps at SS, all corners met; array +21.2 ps at SS in sign-off, all corners met; flat timing +16.9 ps at SS (port m_axis_tready into the strip; strip into tiles +40.3 ps, +4.2 ps before the fourth ECO round); -84.2 ps after the first ECO round, -23.5 ps before it | `tile_signoff`, `array_eco4`, `array_eco_grid`, `array_eco` |
+| Hold, both modes, SS and FF | >= 0 | tile +7.6 ps (FF) in `func` and `shift`; array +12.0 ps at FF in both modes (sign-off), flat +2.2 ps at FF in `func` (tile into strip; -0.3 ps after the first ECO round) | `tile_signoff`, `array_eco4` |
 | Input pixels per cycle at II = 1 | >= 8 | 8.0 | bench `workload` |
 | MACs per cycle at II = 1 | >= 32 | 32.0 (29 reach an output pixel) | bench `workload` |
 | Tile static IR drop (workload) | <= 0.5% | 0.071% | `tile_signoff` |
@@ -38,11 +38,11 @@ runs are not named.
 | Core-clock skew over all registers | <= 100 ps | flat 84.9 ps at SS, 69.4 ps at FF, 72.5 ps at TT (`make clock-skew`), after the first ECO round's pad before the strip's tree; 118.8 ps at SS before it; tile alone 40.6 ps at SS | `array_eco4`, `array_signoff_channels`, `flat_timing` |
 | SLVT share | <= 35% of cells | tile 30.60%, array's own cells 21.55% (`make cell-mix-tile`, `cell-mix-array`) | `array_route`, `array_eco4` |
 | Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers), array's own cells 2.31% (1,026) | `array_route`, `array_eco4` |
-| Scan chain balance | within 10% | 952 to 957 flops in all 37 chains | `array_placement` |
+| Scan chain balance | within 10% | 952 to 957 flops in all 37 chains | `array_placement`; no record of the signed layout (`array_eco4`) gives them |
 | Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) and on the routed array's, all 37 chains (`make scan-check-array`) | `array_route`, `array_eco4` |
 | No control output unknown after reset | Icarus, four-state | passes (`make reset-check`) | |
 | Tile starting utilization | 58% | 57.6% at the floorplan | `tile_routed` |
-| Channels between tiles | <= 10 um | 9.936 and 8.640 um | `array_placement` |
+| Channels between tiles | <= 10 um | 9.936 and 8.640 um | `array_placement`; no record of the signed layout (`array_eco4`) gives them |
 | Placed instances per tile | about 26,000 | 25,709 at placement, 28,768 routed | `tile_routed` |
 | Top's own instances | about 15,000 | 21,458 synthesized, 23,025 placed | `top_synthesis` |
 | Tile placed WNS at SS | >= -50 ps | +25.7 ps | `tile_routed` |
@@ -119,9 +119,9 @@ the specification's Floorplan section. Coverage is part of the test command
 from freeze on.
 
 The tile, rebuilt from an empty build folder, passes its whole sign-off run
-again with the same figures (twice, on two machines), and flat timing of
-the tile alone by the project's script equals its sign-off slack in both
-modes at all three corners (`runs/flat_timing.rst`).
+again (twice, on two machines), and flat timing of the rebuilt tile alone
+by the project's script equals that build's sign-off slack in both modes at
+all three corners (`runs/flat_timing.rst`).
 
 ## Building and testing
 
