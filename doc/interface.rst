@@ -314,24 +314,30 @@ no other.
 A packet is malformed when ``s_axis_tuser`` is clear on one of its beats,
 ``s_axis_tlast`` comes early or late against the length, the type is unknown,
 the length does not fit the type, or ``II`` is larger than ``CONTEXT_DEPTH``.
-The decoder then discards beats up to and including the next beat with
-``s_axis_tlast`` set, writes nothing more from that packet, sets the error
-flags and refuses every start command until a well-formed loop packet has
-been taken. Context words of a malformed context packet that were written
-before the fault was seen stay written.
+The decoder then discards the rest of the packet as given below, writes
+nothing more from it, sets the error flags and refuses every start command
+until a well-formed loop packet has been taken. Context words of a malformed
+context packet that were written before the fault was seen stay written.
 
 The decoder settles the edge cases of a malformed packet as follows.
 
 - A beat with ``s_axis_tuser`` clear inside a packet belongs to the packet
   as its fault. It is not a data beat.
 - If the faulty beat has ``s_axis_tlast`` set, the discard ends on that beat.
+- Every beat of a discard is discarded whatever its ``s_axis_tuser``, and
+  the first beat with ``s_axis_tlast`` set ends it. A well-formed start
+  packet (one beat with ``s_axis_tuser`` and ``s_axis_tlast`` set, type 3
+  and length 1) also ends the discard, but is taken as a start command. That
+  start is refused and produces its status beat, so a packet that lost its
+  ``tlast`` never hides the host's next start.
 - Beats discarded after a fault are never counted as dropped.
 - A payload beat is written only if it is well formed itself, so a lost
   ``tlast`` writes every payload beat but the counted last one, and an early
   ``tlast`` writes nothing from its own beat.
-- A loop packet takes effect only on its good last beat.
+- A loop packet takes effect only on its good last beat. A loop packet cut
+  short by a fault or a reset changes no loop register.
 - A malformed start packet is no start command and gives no status beat.
-- ``s_axis_tlast`` on a data beat is ignored.
+- Outside a discard, ``s_axis_tlast`` on a data beat is ignored.
 - Context addresses wrap at 512.
 
 Entries and exits

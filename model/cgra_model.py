@@ -477,8 +477,11 @@ class CgraModel:
             else:
                 self.dropped = min(self.dropped + 1, 0xFFFF)
         elif self.state == "discard":
+            # A well-formed start packet ends a discard and is taken as a refused start
             if beat.tlast:
                 self.state = "idle"
+                if beat.tuser and beat.data & 0xF == 3 and (beat.data >> 8) & 0xFF == 1:
+                    self._start(index)
         else:
             self._payload(beat)
 

@@ -287,6 +287,23 @@ def test_predicate_squashes_output():
     assert results_of(model) == [103, 107, 111]
 
 
+def test_stage_at_the_stage_count_never_runs():
+    def run(word, bounds, stages):
+        words = [word, 0]
+        return (assembler.context_packet(assembler.context_address(0, 0, 0), words)
+                + packet(assembler.loop_beats(bounds, 1, stages, 1, [0] * 12, [0] * 12)) + start_packet())
+
+    late = encode_word(opcode=13, src_a=9, imm=0x2aaa, out=1, stage=3)
+    early = encode_word(opcode=13, src_a=9, imm=0x5555, out=1, stage=0)
+    last = encode_word(opcode=13, src_a=9, imm=0x1234, out=1, stage=15)
+    events = run(late, (2, 1, 1, 1), 3) + data_beats([[0] * 8] * 2)
+    events += run(last, (3, 1, 1, 1), 15) + data_beats([[0] * 8] * 3)
+    events += run(early, (1, 1, 1, 1), 1) + data_beats([[0] * 8])
+    model = simulate(events)
+    assert results_of(model) == [0x5555]
+    assert [status["iterations"] for status in statuses(model)] == [2, 3, 1]
+
+
 # Decoder and output unit
 
 def simple_kernel():
@@ -370,14 +387,41 @@ def test_malformed_packets():
             [(0, 0, 3), (1, 1, 0), (0, 0, 3)], name
 
 
-def test_lost_tlast_swallows_the_next_packet():
+def test_lost_tlast_start_is_refused():
     kernel = simple_kernel()
     beats = kernel.loop_packet()
     beats[-1] = InBeat(beats[-1].data, tuser=1, tlast=0)
     events = kernel.configuration() + beats + start_packet() + data_beats([[0] * 8] * 3)
     events += kernel.loop_packet() + start_packet() + data_beats([[0] * 8] * 3)
     fields = statuses(simulate(events))
-    assert [(status["malformed"], status["dropped"], status["iterations"]) for status in fields] == [(1, 3, 3)]
+    assert [(status["malformed"], status["refused"], status["dropped"], status["iterations"])
+            for status in fields] == [(1, 1, 0, 0), (0, 0, 3, 3)]
+
+
+def test_discard_takes_every_beat_up_to_tlast():
+    kernel = simple_kernel()
+    start = header(3, 1)
+    events = kernel.configuration() + [InBeat(header(7, 3), tuser=1)]
+    events += [InBeat(start, tuser=0), InBeat(0), InBeat(start, tuser=1), InBeat(start, tuser=0, tlast=1)]
+    events += data_beats([[0] * 8] * 2) + start_packet()
+    fields = statuses(simulate(events))
+    assert [(status["malformed"], status["refused"], status["dropped"], status["iterations"])
+            for status in fields] == [(1, 1, 2, 0)]
+
+
+def test_loop_packet_without_its_last_beat_changes_nothing():
+    kernel = simple_kernel()
+    rows = data_beats([[4] + [0] * 7] * 3)
+    contexts = [beat for packet_beats in kernel.context_packets() for beat in packet_beats]
+    cut = kernel.loop_packet((5, 1, 1, 1))[:2]
+    refused = kernel.loop_packet((5, 1, 1, 1))
+    refused[2] = InBeat(refused[2].data, tuser=0, tlast=1)
+    events = kernel.configuration() + start_packet() + rows
+    events += cut + [RESET] + contexts + start_packet() + rows
+    events += refused + start_packet() + [RESET] + contexts + start_packet() + rows
+    model = simulate(events)
+    assert [status["iterations"] for status in statuses(model)] == [3, 3, 0, 3]
+    assert results_of(model) == [5] * 9
 
 
 def test_partial_context_packet_keeps_earlier_words():

@@ -2,8 +2,10 @@
 // while no nest runs, checks every beat against the header, and turns
 // context packets into writes on the tile configuration bus, one word per
 // cycle, and loop packets into the loop registers. A malformed packet is
-// discarded up to its tlast and blocks every start until a good loop packet
-// has been taken. Data beats that no nest expects are dropped and counted.
+// discarded up to the next tlast and blocks every start until a good loop
+// packet has been taken. A well-formed start packet ends a discard and is
+// taken as a refused start, so that every start gets its status beat. Data
+// beats that no nest expects are dropped and counted.
 
 module config_decoder
   import cgra_pkg::*;
@@ -104,11 +106,14 @@ module config_decoder
   logic take;
   logic drop;
   logic malformed;
+  logic start_packet;
   logic first_word_write;
 
   assign take = head_valid && !nest_busy && !start && !(state == HEADER && !head_user);
   assign drop = head_valid && !head_user && state == HEADER && !nest_expecting && !start;
   assign malformed = take && state != DISCARD && !beat_good;
+  assign start_packet = take && (state == HEADER || state == DISCARD) && head_user && header_good
+                     && header_type == PACKET_START;
   assign first_word_write = take && state == CONTEXT && beat_good && !second_word;
 
   // A context beat stays at the head while its first word is written
@@ -171,7 +176,7 @@ module config_decoder
       refuse <= 1'b0;
       malformed_seen <= 1'b0;
     end else begin
-      start <= take && state == HEADER && header_good && header_type == PACKET_START;
+      start <= start_packet;
       start_refused <= refuse;
       if (malformed)
         refuse <= 1'b1;
@@ -248,51 +253,60 @@ module config_decoder
         cfg_valid[tile] <= word_write && word_tile == 3'(tile);
   end
 
-  // Loop registers, which keep their contents through a reset
-  logic bounds_write;
-  logic lanes_write;
-  logic bounds_clk;
-  logic lanes_clk;
-  logic [ENTRY_COUNT-1:0] mask;
+  // Loop registers, which keep their contents through a reset. Beat 1 of a
+  // loop packet is held, and every loop register is written from it and
+  // beat 2 on the good beat 2, so a packet cut by a fault or a reset changes
+  // nothing.
+  logic hold_write;
+  logic loop_write;
+  logic hold_clk;
+  logic loop_clk;
+  logic [LOOP_LEVELS-1:0][DATA_WIDTH-1:0] held_bounds;
+  logic [SLOT_WIDTH-1:0] held_interval;
+  logic [STAGE_WIDTH-1:0] held_stages;
+  logic [ENTRY_COUNT-1:0] held_mask;
   logic [3:0] mask_count;
 
-  assign bounds_write = take && state == LOOP_BOUNDS && beat_good;
-  assign lanes_write = take && state == LOOP_LANES && beat_good;
-  assign mask = head_data[LOOP_EXIT_MASK_LSB+:ENTRY_COUNT];
+  assign hold_write = take && state == LOOP_BOUNDS && beat_good;
+  assign loop_write = take && state == LOOP_LANES && beat_good;
 
   always_comb begin
     mask_count = '0;
     for (int position = 0; position < ENTRY_COUNT; position++)
-      mask_count = mask_count + 4'(mask[position]);
+      mask_count = mask_count + 4'(held_mask[position]);
   end
 
-  clock_gate u_bounds_gate (
+  clock_gate u_hold_gate (
     .clk(clk),
-    .enable(bounds_write),
+    .enable(hold_write),
     .test_enable(scan_en),
-    .gated_clk(bounds_clk)
+    .gated_clk(hold_clk)
   );
 
-  clock_gate u_lanes_gate (
+  clock_gate u_loop_gate (
     .clk(clk),
-    .enable(lanes_write),
+    .enable(loop_write),
     .test_enable(scan_en),
-    .gated_clk(lanes_clk)
+    .gated_clk(loop_clk)
   );
 
-  always_ff @(posedge bounds_clk) begin
+  always_ff @(posedge hold_clk) begin
+    held_bounds <= head_data[DATA_WIDTH*LOOP_LEVELS-1:0];
+    held_interval <= head_data[LOOP_INTERVAL_LSB+:SLOT_WIDTH];
+    held_stages <= head_data[LOOP_STAGES_LSB+:STAGE_WIDTH];
+    held_mask <= head_data[LOOP_EXIT_MASK_LSB+:ENTRY_COUNT];
+  end
+
+  always_ff @(posedge loop_clk) begin
     for (int level = 0; level < LOOP_LEVELS; level++) begin
-      bound_minus_two[level] <= head_data[DATA_WIDTH*level+:DATA_WIDTH] - 16'd2;
-      bound_is_one[level] <= head_data[DATA_WIDTH*level+:DATA_WIDTH] == 16'd1;
-      bound_is_zero[level] <= head_data[DATA_WIDTH*level+:DATA_WIDTH] == 16'd0;
+      bound_minus_two[level] <= held_bounds[level] - 16'd2;
+      bound_is_one[level] <= held_bounds[level] == 16'd1;
+      bound_is_zero[level] <= held_bounds[level] == 16'd0;
     end
-    interval_minus_one <= head_data[LOOP_INTERVAL_LSB+:SLOT_WIDTH];
-    stages_minus_one <= head_data[LOOP_STAGES_LSB+:STAGE_WIDTH];
-    exit_mask <= mask;
+    interval_minus_one <= held_interval;
+    stages_minus_one <= held_stages;
+    exit_mask <= held_mask;
     results_per_advance <= mask_count;
-  end
-
-  always_ff @(posedge lanes_clk) begin
     lane_map <= head_data[6*ENTRY_COUNT-1:0];
   end
 

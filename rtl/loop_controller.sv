@@ -84,10 +84,17 @@ module loop_controller
   assign final_iteration = &last;
   assign pop = issue_iteration;
 
-  // Controller word
+  // Controller word. A stage at or past the configured count never becomes
+  // valid, since the drain does not wait for it. The mask comes from a loop
+  // register, so it stays off the issue path.
   logic [MAX_STAGES-1:0] stage_valid_next;
+  logic [MAX_STAGES-1:1] stage_kept;
 
-  assign stage_valid_next = {stage_valid[MAX_STAGES-2:0], issue_iteration};
+  for (genvar stage = 1; stage < MAX_STAGES; stage++) begin : g_stage_kept
+    assign stage_kept[stage] = STAGE_WIDTH'(stage) <= stages_minus_one;
+  end
+
+  assign stage_valid_next = {stage_valid[MAX_STAGES-2:0] & stage_kept, issue_iteration};
 
   always_comb begin
     ctrl_word = '0;

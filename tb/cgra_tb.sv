@@ -136,7 +136,7 @@ module cgra_tb;
   endfunction
 
   // Vectors
-  logic [131:0]   in_beats [MAX_BEATS];
+  logic [139:0]   in_beats [MAX_BEATS];
   logic [147:0]   out_beats [MAX_BEATS];
   int             in_count;
   int             out_count;
@@ -282,6 +282,7 @@ module cgra_tb;
       window_last_time = $realtime;
     end
     in_index++;
+    if (in_index < in_count) idle_left = int'(in_beats[in_index][139:132]);
     last_progress = cycle;
   endtask
 
@@ -358,6 +359,7 @@ module cgra_tb;
   int sink_stop_at;
   int offered_index;
   int reset_done_at;
+  int idle_left;
 
   function automatic bit source_offers();
     if (source_hold > 0) begin
@@ -398,7 +400,7 @@ module cgra_tb;
   task automatic drive_streams();
     // Source
     if (!(s_axis_tvalid && offered_index == in_index)) begin
-      if (in_index < in_count && !reset_due() && source_offers()) begin
+      if (in_index < in_count && !reset_due() && idle_left == 0 && source_offers()) begin
         s_axis_tvalid = 1'b1;
         s_axis_tdata = in_beats[in_index][127:0];
         s_axis_tlast = in_beats[in_index][129];
@@ -453,7 +455,8 @@ module cgra_tb;
   // Case player
   // A marked input beat gets a one-cycle reset as soon as the beat before it
   // is taken, or once the segment has drained if it is complete. The
-  // expected list then skips to the next segment.
+  // expected list then skips to the next segment. Idle cycles that the case
+  // gives for a beat come first, with the input and that reset held.
   task automatic play_case(string name, int reset_cycles);
     int reset_left;
     bit segment_pending;
@@ -476,6 +479,7 @@ module cgra_tb;
     source_hold = 0;
     sink_hold = 0;
     sink_stop_at = -1;
+    idle_left = int'(in_beats[0][139:132]);
     plan_forced_stalls();
     case_loaded = 1'b1;
     last_progress = cycle;
@@ -489,6 +493,7 @@ module cgra_tb;
       apply_forced_stalls();
       drive_streams();
       @(negedge clk);
+      if (idle_left > 0) idle_left--;
 
       if (!rst_n) begin
         reset_left--;
@@ -501,7 +506,8 @@ module cgra_tb;
             segment_pending = 1'b0;
           end
         end
-      end else if (reset_due() && (!segment_complete[segment] || expect_index == segment_end(segment))) begin
+      end else if (reset_due() && idle_left == 0
+                   && (!segment_complete[segment] || expect_index == segment_end(segment))) begin
         rst_n = 1'b0;
         reset_left = 1;
         reset_done_at = in_index;
@@ -685,6 +691,7 @@ module cgra_tb;
     window_last = -1;
     offered_index = -1;
     reset_done_at = 0;
+    idle_left = 0;
     source_hold = 0;
     sink_hold = 0;
     sink_stop_at = -1;

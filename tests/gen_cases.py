@@ -19,11 +19,16 @@ NOP, ADD, SUB, XOR, PASS, MAC, MUL = (OPCODES.index(name) for name in ("nop", "a
 
 
 class Stream:
-    """The input events of one case, with the start that the throughput window is taken from."""
+    """The input events of one case, with the start that the throughput window is taken from.
+
+    The model sees only beats and resets. Idle cycles ahead of a beat are for the bench
+    alone, which holds the input and any reset before that beat for as long.
+    """
 
     def __init__(self):
         self.events = []
         self.main_start = None
+        self.idle_before = {}
 
     def add(self, beats):
         self.events.extend(beats)
@@ -47,6 +52,11 @@ class Stream:
 
     def reset(self):
         self.events.append(RESET)
+
+    def idle(self, cycles):
+        if not 0 < cycles < 256:
+            raise ValueError(f"{cycles} idle cycles do not fit the bench's eight bits")
+        self.idle_before[self.beats()] = cycles
 
 
 def program(name):
@@ -138,6 +148,16 @@ def case_partial_and_empty():
         stream.loop(kernel, bounds)
         stream.start()
         stream.data(random_rows(rng, bounds[0] * bounds[1], [(-1000, 1000)] * 8))
+
+    # A word at or past the stage count never runs, so these nests send their status
+    # beats alone, and the last one sends its own result and nothing left from them
+    for imm, stage, ii, stages, iterations in ((0xAAAA, 3, 1, 3, 2), (0x1234, 15, 1, 15, 3),
+                                               (0x0F0F, 9, 2, 9, 4), (0x5555, 0, 1, 1, 1)):
+        word = encode_word(opcode=PASS, src_a=9, imm=imm, out=1, stage=stage)
+        stream.add(assembler.context_packet(assembler.context_address(0, 0, 0), [word, 0]))
+        stream.add(assembler.loop_packet((iterations, 1, 1, 1), ii, stages, 1, [0] * 12, [0] * 12))
+        stream.start()
+        stream.data(random_rows(rng, iterations))
     return stream
 
 
@@ -211,12 +231,37 @@ def case_malformed():
     stream.add(packet([beat.data for beat in beats[:2]]))
     run()
 
-    # No tlast on the last payload beat: the start after it is swallowed
+    # No tlast on the last payload beat: the start packet ends the discard and is
+    # refused, and the two data beats behind it are dropped
     beats = assembler.context_packet(context_address(1, 0), context_words(1, 0))
     beats[-1] = InBeat(beats[-1].data, tuser=1, tlast=0)
     stream.add(beats)
     stream.start()
     stream.data(random_rows(rng, 2, ranges))
+    run()
+
+    # The same after a loop packet, and after a context packet behind a good loop
+    # packet of other bounds
+    beats = base.loop_packet((2, 1, 1, 1))
+    beats[-1] = InBeat(beats[-1].data, tuser=1, tlast=0)
+    stream.add(beats)
+    stream.start()
+    stream.data(random_rows(rng, 2, ranges))
+    stream.add(base.loop_packet((2, 1, 1, 1)))
+    beats = assembler.context_packet(context_address(1, 0), context_words(1, 0)[:2])
+    beats[-1] = InBeat(beats[-1].data, tuser=1, tlast=0)
+    stream.add(beats)
+    stream.start()
+    stream.data(random_rows(rng, 2, ranges))
+    run()
+
+    # Inside a discard every beat goes, whatever its tuser, up to the first with tlast.
+    # A start header without tlast, or with tuser clear, is no start packet.
+    start = header(3, 1)
+    stream.add([InBeat(header(7, 3), tuser=1), InBeat(start), InBeat(0), InBeat(start, tuser=1),
+                InBeat(start, tlast=1)])
+    stream.data(random_rows(rng, 2, ranges))
+    stream.start()
     run()
 
     # Unknown type, then a refused start
@@ -325,7 +370,46 @@ def case_reset():
     stream.configure(writer)
     stream.start()
     stream.data(random_rows(rng, writer.iterations, [(-1000, 1000)] * 8))
+
+    # A loop packet that loses its last beat to a reset, or has it refused, changes
+    # nothing: after the reset the nest runs with every loop register of the last
+    # good packet. The idle cycles let the decoder take the header and beat 1 first.
+    adder = exit_adder()
+    contexts = [beat for packet_beats in adder.context_packets() for beat in packet_beats]
+    other = assembler.loop_packet((2, 1, 1, 1), adder.ii, adder.stages, 0x001, adder.lanes, adder.delays)
+    stream.configure(adder)
+    stream.start()
+    stream.data(random_rows(rng, adder.iterations))
+
+    stream.add(other[:2])
+    stream.idle(48)
+    stream.reset()
+    stream.add(contexts)
+    stream.start()
+    stream.data(random_rows(rng, adder.iterations))
+
+    stream.add(other[:2] + [InBeat(other[2].data, tuser=0, tlast=1)])
+    stream.start()
+    stream.reset()
+    stream.add(contexts)
+    stream.start()
+    stream.data(random_rows(rng, adder.iterations))
     return stream
+
+
+def exit_adder():
+    """Every PE on an exit adds an immediate to its entry, so each exit sends one result per iteration."""
+    program = assembler.Program("exit_adder")
+    program.bounds = (4, 1, 1, 1)
+    program.exit_mask = (1 << 12) - 1
+    program.lanes = [entry % 8 for entry in range(12)]
+    for x, y in PES:
+        if x == 0 or y == 0:
+            fields = dict(opcode=ADD, src_a=3 if x == 0 else 2, src_b=9, imm=16 * x + y + 1, out=1, stage=0)
+            program.fields[(x, y, 0)] = fields
+            program.words[(x, y, 0)] = encode_word(**fields)
+    assembler.check(program)
+    return program
 
 
 # Sweep
@@ -693,14 +777,17 @@ def render(name, stream):
         raise SystemExit(f"{name}: {error}") from None
     marker = "// Generated by tests/gen_cases.py; do not edit"
 
-    # Input beats: present, reset before this beat, tlast, tuser, tdata
+    # Input beats: idle cycles before this beat, present, reset before this beat, tlast,
+    # tuser, tdata
     lines_in = [marker]
     reset_next = 0
     for event in stream.events:
         if event == RESET:
             reset_next = 1
             continue
-        word = (1 << 131) | (reset_next << 130) | (event.tlast << 129) | (event.tuser << 128) | event.data
+        idle = stream.idle_before.get(len(lines_in) - 1, 0)
+        word = ((idle << 132) | (1 << 131) | (reset_next << 130) | (event.tlast << 129) | (event.tuser << 128)
+                | event.data)
         lines_in.append(f"{word:033x}")
         reset_next = 0
 
