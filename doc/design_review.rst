@@ -56,8 +56,9 @@ against the requirements.
      - A packet that lost ``tuser`` on one beat or lost its ``tlast`` was
        written at the wrong addresses and shifted later frames.
      - medium
-     - A header gives type and length; any mismatch discards to the next
-       ``tlast``, flags an error and blocks starts until a good loop packet.
+     - A header gives type and length. Any mismatch discards to the next
+       ``tlast`` or well-formed start packet, flags an error and refuses
+       starts until a good loop packet.
      - Bench run ``malformed``
    * - R6
      - With ``rst_n`` registered once, ``s_axis_tready`` and

@@ -23,15 +23,15 @@ tile,bench_macs_per_cycle,32
 tile,bench_pixels_per_cycle,8
 tile,bench_shift_end_ns,3007.5
 tile,bench_shift_start_ns,10
-tile,cell_area_um2,4060.59
+tile,cell_area_um2,4070.66
 tile,core_area_um2,6701.67
 tile,die_area_um2,7059.99
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.00763
+tile,hold_slack_ns,0.008592
 tile,period_ns,1
-tile,power_mw,6.82193
-tile,setup_slack_ns,0.003837
+tile,power_mw,6.79766
+tile,setup_slack_ns,0.002883
 tile,synth_cells,27780
 tile,timed_endpoints,15918
-tile,wire_length_um,138468
+tile,wire_length_um,138738
