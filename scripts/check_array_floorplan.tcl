@@ -1,7 +1,7 @@
 # Holds a placed cgra_array and its flow settings to the floorplan targets:
-# tile grid and orientation, channels of at most 10 um, margins and the notch,
-# pin sides, routing layers, bump feeds, the order of the strip's units and the
-# top's own scan chains.
+# the frozen outline, tile grid and orientation, channels of at most 10 um,
+# margins and the notch, pin sides, routing layers, bump feeds, the order of
+# the strip's units and the top's own scan chains.
 # Run in OpenROAD with CHECK_STAGE (ORFS 'make run', as array-check-floorplan
 # does) or with CHECK_ODB naming a database; it stops with an error when any
 # rule fails. CHECK_DAMAGE (channel, pin, notch or chain) first spoils the database
@@ -63,6 +63,17 @@ if {[info exists ::env(CHECK_DAMAGE)]} {
     }
     puts "check: damaged by $::env(CHECK_DAMAGE)"
 }
+
+# Outline: the bounding box fixed at RTL freeze (ARRAY_FROZEN_OUTLINE)
+if {![info exists ::env(ARRAY_FROZEN_OUTLINE)] || [llength $::env(ARRAY_FROZEN_OUTLINE)] != 2} {
+    fail "outline: ARRAY_FROZEN_OUTLINE gives no frozen width and height"
+} else {
+    lassign $::env(ARRAY_FROZEN_OUTLINE) frozen_w frozen_h
+    if {[$die dx] != [dbu $frozen_w] || [$die dy] != [dbu $frozen_h]} {
+        fail [format "outline: bounding box %.3f x %.3f um is not the frozen %.3f x %.3f um" $die_w $die_h $frozen_w $frozen_h]
+    }
+}
+puts [format "check: bounding box %.3f x %.3f um" $die_w $die_h]
 
 # Settings of the flow
 foreach {name want} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {

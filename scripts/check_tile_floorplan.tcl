@@ -25,10 +25,19 @@ foreach {name want} {MAX_ROUTING_LAYER M6 IO_PLACER_H M4 IO_PLACER_V M5 TILE_SCA
     }
 }
 
-# Outline: square within 10%, on the grid that lines tiles up in the array
+# Outline: the one fixed at RTL freeze (TILE_OUTLINE), square within 10%, on
+# the grid that lines tiles up in the array
 set die [$block getDieArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
+if {![info exists ::env(TILE_OUTLINE)] || [llength $::env(TILE_OUTLINE)] != 2} {
+    fail "outline: TILE_OUTLINE gives no frozen width and height"
+} else {
+    lassign $::env(TILE_OUTLINE) frozen_width frozen_height
+    if {[$die dx] != round($frozen_width * $dbu) || [$die dy] != round($frozen_height * $dbu)} {
+        fail [format "outline: %.3f x %.3f um is not the frozen %.3f x %.3f um" $width $height $frozen_width $frozen_height]
+    }
+}
 if {abs($width - $height) > 0.1 * $height} { fail "outline: $width x $height um is not square within 10%" }
 if {[$die dx] % round(0.432 * $dbu) != 0} { fail "outline: width $width um is not a multiple of 0.432 um" }
 if {[$die dy] % round(2.16 * $dbu) != 0} { fail "outline: height $height um is not a multiple of 2.16 um" }

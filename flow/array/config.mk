@@ -42,6 +42,9 @@ export ARRAY_FUNC_SDC = $(PROJECT_ROOT)/constraints/array_func.sdc
 export ARRAY_OUTLINE_TCL = $(WORK_HOME)/outline.tcl
 export DIE_AREA := $(if $(wildcard $(TILE_LEF)),$(shell python3 $(ARRAY_FLOW)/outline.py $(TILE_LEF) die))
 export CORE_AREA := $(if $(wildcard $(TILE_LEF)),$(shell python3 $(ARRAY_FLOW)/outline.py $(TILE_LEF) core))
+# The bounding box fixed at RTL freeze (width and height in um), which the
+# floorplan check holds the die to
+export ARRAY_FROZEN_OUTLINE = 291.168 302.400
 
 # Floorplan
 export FOOTPRINT_TCL = $(ARRAY_FLOW)/pins.tcl
