@@ -128,7 +128,7 @@ clean-tile:
 # fails; the target fails if any part did.
 
 SIGNOFF_CHECKS := signoff-shift-power reset-check tile-check-floorplan array-check-floorplan \
-	scan-check-tile cell-mix-tile scan-check-array cell-mix-array clock-skew flat-timing
+	scan-check-tile cell-mix-tile scan-check-array scan-table-check cell-mix-array clock-skew flat-timing
 
 .PHONY: signoff
 signoff:

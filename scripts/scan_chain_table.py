@@ -2,6 +2,7 @@
 """Scan chain order and lengths for the test controller, from the flow's chain files."""
 
 import argparse
+import difflib
 import re
 import sys
 import textwrap
@@ -279,7 +280,10 @@ def main():
     parser.add_argument("tile_chains", help="chain file of cgra_tile")
     parser.add_argument("--top-chains", help="chain file of the top's own chains")
     parser.add_argument("--output", help="reStructuredText table to write")
+    parser.add_argument("--compare", help="committed table that must equal the one written")
     args = parser.parse_args()
+    if args.compare and not args.output:
+        parser.error("--compare needs --output")
 
     try:
         tile_chains = read_chain_file(args.tile_chains)
@@ -300,6 +304,19 @@ def main():
     if args.output:
         write_document(args.output, args.tile_chains, tile_chains, args.top_chains, top_chains, rows)
         print(f"wrote {args.output}")
+
+    # The committed table against the one just written
+    if args.compare:
+        committed = Path(args.compare).read_text().splitlines() if Path(args.compare).is_file() else []
+        written = Path(args.output).read_text().splitlines()
+        difference = list(difflib.unified_diff(committed, written, args.compare, args.output, lineterm=""))
+        if difference:
+            print("\n".join(difference[:60]))
+            changed = sum(1 for line in difference[2:] if line[:1] in "+-")
+            print(f"SCAN TABLE FAIL: {args.compare} differs from the table of these chain files in {changed} lines")
+            return 1
+        print(f"SCAN TABLE PASS: {len(rows)} chains, {args.compare} is current")
+        return 0
     print(f"SCAN TABLE PASS: {len(rows)} chains")
     return 0
 

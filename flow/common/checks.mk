@@ -24,9 +24,9 @@ cell-mix-tile:
 		| tee $(CHECKS_WORK)/cell_mix_tile.log
 
 # Array: shift through the eight tiles' chains and the top's own in the final
-# netlist, and the chain table for the test controller from both chain files.
+# netlist
 
-.PHONY: scan-check-array scan-table cell-mix-array
+.PHONY: scan-check-array cell-mix-array
 scan-check-array:
 	mkdir -p $(CHECKS_WORK)
 	python3 scripts/scan_shift.py --level array $(ARRAY_SIGNED)/6_final.v $(ARRAY_WORK)/scan_chains.txt \
@@ -38,9 +38,20 @@ cell-mix-array:
 	CELL_MIX_ODB=$(ARRAY_SIGNED)/6_final.odb openroad -exit -no_init scripts/cell_mix.tcl 2>&1 \
 		| tee $(CHECKS_WORK)/cell_mix_array.log
 
+# Chain table for the test controller, from the chain files of the signed
+# layout (the ECO rounds stitch no chain again). scan-table-check writes it
+# into the build folder and fails when the committed table differs;
+# scan-table writes it over the committed one once a new layout is signed.
+SCAN_TABLE_CHAINS = $(TILE_WORK)/scan_chains.txt --top-chains $(ARRAY_WORK)/scan_chains.txt
+
+.PHONY: scan-table scan-table-check
 scan-table:
-	python3 scripts/scan_chain_table.py $(TILE_WORK)/scan_chains.txt --top-chains $(ARRAY_WORK)/scan_chains.txt \
-		--output doc/scan_chains.rst
+	python3 scripts/scan_chain_table.py $(SCAN_TABLE_CHAINS) --output doc/scan_chains.rst
+
+scan-table-check:
+	mkdir -p $(CHECKS_WORK)
+	python3 scripts/scan_chain_table.py $(SCAN_TABLE_CHAINS) --output $(CHECKS_WORK)/scan_chains.rst \
+		--compare doc/scan_chains.rst 2>&1 | tee $(CHECKS_WORK)/scan_table.log
 
 # Flat timing and core-clock skew of the array with every tile copy's netlist
 # and parasitics. FLAT_TOP_NETLIST and FLAT_TOP_SPEF name another array
