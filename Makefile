@@ -65,7 +65,7 @@ tile-final:
 	$(call tile_figures,1_synth 2_floorplan 3_place 4_cts 5_route 6_final)
 
 # Views for the array: LEF, one Liberty per corner (each in a session of its
-# own), the final netlist and SPEF
+# own), the final netlist and SPEF, then every view held to the tile's ports
 tile-abstract: tile-final
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 		VIEW_CORNER=slow VIEWS_DIR=$(TILE_WORK)/views VIEW_SDC=$(CURDIR)/constraints/tile_func.sdc
@@ -74,6 +74,7 @@ tile-abstract: tile-final
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
 		VIEW_CORNER=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' \
 		VIEWS_DIR=$(TILE_WORK)/views VIEW_SDC=$(CURDIR)/constraints/tile_func.sdc
+	python3 scripts/check_views.py $(TILE_RESULTS)/6_final.v $(TILE_WORK)/views --cell cgra_tile
 
 # CI: synthesis through placement (no tree, no routing), then the constraint
 # and supply checks, the early sign-off and the floorplan and scan check, all
@@ -135,7 +136,7 @@ signoff:
 	$(MAKE) tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
 	$(MAKE) array-synth array-floorplan array-place array-cts array-route array-final
 	$(MAKE) array-base-parasitics array-eco array-eco-parasitics array-eco2 array-grid-eco
-	$(MAKE) array-grid-parasitics array-eco4
+	$(MAKE) array-grid-parasitics array-eco4 array-abstract
 	failed=""; \
 	signoff run signoff/tile.toml --out $(BUILD)/signoff/tile -j $(NUM_CORES) || failed="$$failed signoff-tile"; \
 	signoff run signoff/array.toml --out $(BUILD)/signoff/array -j $(NUM_CORES) || failed="$$failed signoff-array"; \

@@ -15,8 +15,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads. The array's timing views are written without the
+# driving cell (tile_views set, as for the tile), because write_timing_model
+# would count it into every arc and the chip times its own drivers.
+if {![info exists ::tile_views] || !$::tile_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [all_outputs]
 set_load 6 [get_ports m_axis_*]
 

@@ -26,7 +26,7 @@ ARRAY_TILE_LEF = $(TILE_VIEWS)/cgra_tile.lef
 ARRAY_ARGS += TILE_VIEWS=$(TILE_VIEWS)
 
 .PHONY: array-outline array-bumps array-synth array-floorplan array-ir-floorplan array-place
-.PHONY: array-cts array-grt array-route array-final array-check-floorplan ci-array clean-array
+.PHONY: array-cts array-grt array-route array-final array-abstract array-check-floorplan ci-array clean-array
 
 # Outline of the array from the tile's abstract, for the flow's hooks
 $(ARRAY_OUTLINE): flow/array/outline.py $(ARRAY_TILE_LEF)
@@ -80,6 +80,19 @@ array-final: $(ARRAY_OUTLINE)
 	$(call ARRAY_FIGURES,6_final)
 	$(call ARRAY_PATHS,6_final)
 	$(call ARRAY_PICTURE,6_final)
+
+# Views of the signed layout for the chip: LEF, one Liberty per corner (each
+# in a session of its own), netlist, SPEF, GDS and the functional SDC, then
+# every view held to the ports of the final netlist
+ARRAY_VIEWS := $(ARRAY_WORK)/views
+ARRAY_VIEW = $(ARRAY_ORFS) FLOW_VARIANT=$(ARRAY_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	RUN_LOG_NAME_STEM=abstract_$(1) VIEW_CORNER=$(1) VIEWS_DIR=$(ARRAY_VIEWS) \
+	VIEW_SDC=$(CURDIR)/constraints/array_func.sdc
+array-abstract:
+	$(call ARRAY_VIEW,slow)
+	$(call ARRAY_VIEW,fast)
+	$(call ARRAY_VIEW,typical) 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/cgra_tile_typical.lib'
+	python3 scripts/check_views.py $(ARRAY_SIGNED)/6_final.v $(ARRAY_VIEWS) --cell cgra_array
 
 # CI: the top synthesized, with the tile as a black box until its views
 # exist, and its constraints held to the limits by an early sign-off run on

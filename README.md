@@ -145,11 +145,12 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make tile-abstract` | Tile from RTL to GDS and its views for the array (LEF, Liberty per corner, netlist, SPEF) |
+| `make tile-abstract` | Tile from RTL to GDS and its views for the array (LEF, Liberty per corner, netlist, SPEF), each view checked for the tile's ports (scripts/check_views.py) |
 | `make array-place`, `array-cts`, `array-route`, `array-final` | Array stages on the tile's views |
+| `make array-abstract` | The signed layout's views for the chip in `build/array/views`: LEF abstract, a Liberty for each of the slow, typical and fast corners, each written in an OpenROAD session of its own with the functional SDC, and the netlist, SPEF, GDS and SDC; then a check that every file is there and that the LEF and each Liberty have the cell `cgra_array` with every port of the final netlist |
 | `make scan-table-check`, `scan-table` | The scan chain table for the test controller, regenerated from the tile's and the top's chain files into `build/checks`: the check fails when `doc/scan_chains.rst` differs from it, and `scan-table` writes it over that file once a new layout is signed |
 | `make model-test` | The reference model's own tests and a check that the vectors are current |
-| `make signoff` | Every level from a clean checkout to GDS (the array through two ECO rounds, the grid ECO and the fourth ECO round), a whole `signoff run` at each level, then shift power and IR, the reset simulation, both floorplan checks, scan shift and cell mix at both levels, the chain table's comparison (`scan-table-check`), flat skew and flat timing; every part runs and the target fails if any did |
+| `make signoff` | Every level from a clean checkout to GDS (the array through two ECO rounds, the grid ECO and the fourth ECO round) and the array's views (`array-abstract`), a whole `signoff run` at each level, then shift power and IR, the reset simulation, both floorplan checks, scan shift and cell mix at both levels, the chain table's comparison (`scan-table-check`), flat skew and flat timing; every part runs and the target fails if any did |
 | `make array-base-parasitics` | Sign-off's extraction of the flow's final array (flow variant `base`), which the ECO stage times with |
 | `make array-eco` | ECO stage on the array's final database, in the flow variant `eco` (flow/common/eco.tcl): one more pad before the strip's clock tree, slew repair, setup and hold repair, the route's leftover violations rerouted with their cells padded, an incremental global and detailed route, then the final stage, GDS and pictures |
 | `make array-eco-parasitics`, `array-eco2` | Sign-off's extraction of the first round's layout, and a second round of the same stage on it (flow variant `eco2`: no clock pad, hold margin 12 ps, setup margin 10 ps) |
