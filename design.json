@@ -51,8 +51,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ii3",
-      "+test=ii4",
+      "+test=rate",
+      "+test=intervals",
       "+test=partial_and_empty",
       "+test=frames",
       "+test=malformed",

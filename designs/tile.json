@@ -47,8 +47,8 @@
     "instance": "dut.u_tile_r1c1",
     "plusargs": [
       "+test=workload",
-      "+test=ii3",
-      "+test=ii4",
+      "+test=rate",
+      "+test=intervals",
       "+test=partial_and_empty",
       "+test=frames",
       "+test=malformed",

@@ -26,8 +26,8 @@ against the requirements.
      - Each operation carries its own valid bit, flags and accumulator mode
        from E0 to E3, and each register is enabled by the operation it
        holds.
-     - Bench runs ``ii3`` and ``workload``, checked against the model; the
-       mutant runs
+     - Bench runs ``intervals`` (the ii3 case) and ``workload``, checked
+       against the model; the mutant runs
    * - R2
      - With two operands, an accumulator adding only its own product and a
        16-bit result, no 5x5 mapping at II = 1 kept every PE busy.
@@ -73,7 +73,7 @@ against the requirements.
      - The context has an output flag, every link has a valid bit set only
        by a valid operation, and the output unit packs valid lanes of the
        enabled exits in a fixed order.
-     - Bench run ``ii4``
+     - Bench run ``intervals`` (the ii4 case)
    * - R8
      - The IR split left the top too little and left out the spread along
        each tile's M6 pins between the top's feeds.

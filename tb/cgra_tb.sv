@@ -264,6 +264,8 @@ module cgra_tb;
   int              status_beats;
   longint          status_iterations;
   longint          status_dropped;
+  longint          start_cycles [$];
+  longint          status_cycles [$];
 
   wire [145:0] output_beat = {m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata};
 
@@ -273,6 +275,7 @@ module cgra_tb;
       return;
     end
     if (!in_beats[in_index][128]) data_beats_accepted++;
+    if (is_header(in_index, 3)) start_cycles.push_back(cycle);
     if (in_index == window_first) begin
       window_first_cycle = cycle;
       window_first_time = $realtime;
@@ -304,6 +307,7 @@ module cgra_tb;
 
     if (m_axis_tuser) begin
       status_beats++;
+      status_cycles.push_back(cycle);
       status_iterations += longint'(m_axis_tdata[31:0]);
       status_dropped += longint'(m_axis_tdata[47:32]);
     end
@@ -473,6 +477,8 @@ module cgra_tb;
     status_beats = 0;
     status_iterations = 0;
     status_dropped = 0;
+    start_cycles = {};
+    status_cycles = {};
     source_hold = 0;
     sink_hold = 0;
     sink_stop_at = -1;
@@ -580,6 +586,56 @@ module cgra_tb;
     $display("FIGURE kernel_end_ns %0.3f", window_last_time);
     if (pixels_per_cycle < 8.0) fail($sformatf("pixels_per_cycle %0.3f is below 8", pixels_per_cycle));
     if (macs_per_cycle < 32.0) fail($sformatf("macs_per_cycle %0.3f is below 32", macs_per_cycle));
+  endtask
+
+  // Iteration rate
+  // The rate case runs each program twice, the second time with a larger B0,
+  // with both streams never stalling. Everything but the extra iterations is
+  // the same in both runs, so the second must take exactly II cycles more per
+  // extra iteration, start handshake to status handshake.
+  task automatic report_rate();
+    longint iterations [$];
+    int     interval [$];
+    longint loop_iterations;
+    int     loop_interval;
+    longint extra_iterations;
+    longint extra_cycles;
+    int     misses;
+
+    // Loop settings of each start, from the last loop packet ahead of it
+    loop_iterations = 0;
+    loop_interval = 0;
+    for (int i = 0; i + 1 < in_count; i++) begin
+      if (is_header(i, 2)) begin
+        loop_iterations = 1;
+        for (int level = 0; level < 4; level++) loop_iterations *= longint'(in_beats[i + 1][16 * level+:16]);
+        loop_interval = int'(in_beats[i + 1][67:64]) + 1;
+      end
+      if (is_header(i, 3)) begin
+        iterations.push_back(loop_iterations);
+        interval.push_back(loop_interval);
+      end
+    end
+    if (iterations.size() == 0 || iterations.size() % 2 != 0) begin
+      fail($sformatf("%0d starts do not make pairs of runs", iterations.size()));
+      return;
+    end
+    if (start_cycles.size() != iterations.size() || status_cycles.size() != iterations.size()) begin
+      fail($sformatf("%0d starts, %0d taken and %0d status beats", iterations.size(), start_cycles.size(), status_cycles.size()));
+      return;
+    end
+
+    misses = 0;
+    for (int run = 0; run < iterations.size(); run += 2) begin
+      if (interval[run + 1] != interval[run] || iterations[run + 1] <= iterations[run])
+        fail($sformatf("runs %0d and %0d differ in more than a longer nest", run, run + 1));
+      extra_iterations = iterations[run + 1] - iterations[run];
+      extra_cycles = (status_cycles[run + 1] - start_cycles[run + 1]) - (status_cycles[run] - start_cycles[run]);
+      $display("rate at II = %0d: %0d more iterations took %0d more cycles, %0.2f cycles per iteration",
+               interval[run], extra_iterations, extra_cycles, real'(extra_cycles) / real'(extra_iterations));
+      if (extra_cycles != extra_iterations * interval[run]) misses++;
+    end
+    if (misses != 0) fail($sformatf("%0d of %0d programs miss one iteration per II", misses, iterations.size() / 2));
   endtask
 
   // Reset run
@@ -723,9 +779,19 @@ module cgra_tb;
         profile = STALL_RANDOM;
         play_case(case_name, POWER_UP_RESET_CYCLES);
       end
+      "intervals": begin
+        profile = STALL_RANDOM;
+        play_case("ii3", POWER_UP_RESET_CYCLES);
+        play_case("ii4", POWER_UP_RESET_CYCLES);
+      end
       "backpressure": begin
         profile = STALL_HEAVY;
         play_case(case_name, POWER_UP_RESET_CYCLES);
+      end
+      "rate": begin
+        profile = STALL_NONE;
+        play_case(case_name, POWER_UP_RESET_CYCLES);
+        report_rate();
       end
       "reset": run_reset_test();
       "shift": run_shift_test();

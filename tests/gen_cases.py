@@ -13,7 +13,8 @@ sys.path.insert(0, str(ROOT / "model"))
 import assembler  # noqa: E402
 from assembler import header, packet, start_packet  # noqa: E402
 from cgra_model import (CONTEXT_DEPTH, MAX_STAGES, OPCODES, PES, RESET, SIDES, STEP, TILE_PES, InBeat,  # noqa: E402
-                        ModelError, Tile, TileInputs, encode_word, exists, lanes_to_data, pe_index, simulate)
+                        ModelError, Tile, TileInputs, encode_word, entry_pe, exists, lanes_to_data, pe_index,
+                        simulate)
 
 NOP, ADD, SUB, XOR, PASS, MAC, MUL = (OPCODES.index(name) for name in ("nop", "add", "sub", "xor", "pass", "mac", "mul"))
 
@@ -325,6 +326,53 @@ def case_reset():
     stream.configure(writer)
     stream.start()
     stream.data(random_rows(rng, writer.iterations, [(-1000, 1000)] * 8))
+    return stream
+
+
+# Rate
+# Each PE of column 0 and row 0 adds an immediate to its entry in slot 0, in stage
+# (x + y) mod 4, and sends the sum out, so PE (0, 0) writes exits W0 and S0. Every
+# exit is enabled. The bench plays each program with B0 = 120 and then 240, and the
+# second run must take 120 intervals longer. Both runs load the whole program, so
+# that the four-beat input FIFO holds the same beats when each start is taken.
+
+RATE_BOUNDS = (120, 240)
+EDGE_PES = sorted({entry_pe(entry) for entry in range(12)})
+
+
+def rate_program(ii, writers):
+    program = assembler.Program(f"rate{ii}")
+    program.ii, program.stages, program.bounds = ii, 4, (RATE_BOUNDS[0], 1, 1, 1)
+    program.exit_mask = (1 << 12) - 1
+    for entry in range(12):
+        x, y = entry_pe(entry)
+        program.lanes[entry] = entry % 8
+        program.delays[entry] = (x + y) % 4
+    for x, y in EDGE_PES:
+        fields = dict(opcode=ADD if (x, y) in writers else NOP, src_a=3 if x == 0 else 2, src_b=9, out=1,
+                      stage=(x + y) % 4, imm=0x1111 * (x + 1) + 0x0101 * y)
+        program.fields[(x, y, 0)] = fields
+        program.words[(x, y, 0)] = encode_word(**fields)
+    assembler.check(program)
+    return program
+
+
+def case_rate():
+    rng = random.Random(14)
+    stream = Stream()
+
+    # Twelve results per iteration, which the port's eight per cycle carries from II = 2
+    programs = [rate_program(ii, EDGE_PES) for ii in (2, 3, 4, 7)]
+
+    # At II = 1, exits W1 to W5 and S1 to S3 write. PEs (0, 0), (4, 0) and (5, 0) hold
+    # a NOP with out set, which writes nothing and so must take no room.
+    programs.append(rate_program(1, [pe for pe in EDGE_PES if pe not in ((0, 0), (4, 0), (5, 0))]))
+
+    for program in programs:
+        for bound in RATE_BOUNDS:
+            stream.configure(program, (bound, 1, 1, 1))
+            stream.start(main=program.ii == 1 and bound == RATE_BOUNDS[1])
+            stream.data(random_rows(rng, bound))
     return stream
 
 
@@ -679,6 +727,7 @@ CASE_BUILDERS = {
     "back_to_back": case_back_to_back,
     "longest": case_longest,
     "reset": case_reset,
+    "rate": case_rate,
     "after_scan": case_after_scan,
     "sweep": case_sweep,
 }
