@@ -413,8 +413,9 @@ Where requests meet
    * - Start command while a nest runs
      - Cannot happen: the command is a configuration beat and waits as above.
    * - ``m_axis_tready`` low while results are in flight
-     - The controller clears ``advance`` early enough that the output FIFO
-       takes every result still in flight. No result is lost.
+     - The controller clears ``advance`` while the output FIFO lacks room
+       for the results that the exits can still send (Specification, Loop
+       controller). No result is lost.
    * - Input FIFO empty when an iteration needs its beat
      - ``advance`` is cleared until the beat arrives. Results do not depend on
        the stall pattern.

@@ -289,6 +289,18 @@ FIFO has room for every result that can still arrive. An iteration takes
 exactly one data beat, which is popped in the cycle that issues it and
 follows the controller word to the entries.
 
+The output unit keeps the room of its 64-result FIFO as a credit. The exits
+of an advancing cycle carry the results of the operations of the advancing
+cycle four before it, so each advance reserves one result for every enabled
+exit whose PE has ``out`` set and an opcode other than NOP in that cycle's
+slot, and the part that the exits leave unused comes back once they are
+sampled. The unit learns these bits from the configuration bus as the
+decoder writes the context words. Because an advance is reserved a cycle
+after the controller decides it, the decision also needs room for the
+advance before it. With this credit the nest keeps one iteration per II
+with twelve exits writing once per iteration at every II from 2, and with
+eight exits writing at II = 1, which the bench's ``rate`` run measures.
+
 After the last iteration is issued, the controller keeps advancing with
 empty stages until every operation has passed E3 and every exit has been
 taken. The output unit then closes the run with a last partial data beat, if

@@ -1,9 +1,11 @@
 // Output stream unit. The exits are registered as they arrive from the tiles,
 // and in every advancing cycle the enabled results with their valid bit set
 // are packed in exit order and appended, lane by lane, to a ring of eight
-// beats. A run closes its partial beat and adds the status beat. The loop
-// controller advances only while the ring has credit for every result that
-// can still arrive, so no result is lost under backpressure.
+// beats, which a run closes with its partial beat and the status beat. The
+// loop controller advances only while the ring has credit for every result
+// that can still arrive, and an advance reserves credit only for the exits
+// whose PE writes in the slot of the advance four before it, as the
+// configuration bus set them, so no result is lost under backpressure.
 
 module stream_output
   import cgra_pkg::*;
@@ -19,8 +21,14 @@ module stream_output
   // Loop registers
   input  logic [EXIT_COUNT-1:0]                   exit_mask,
   input  logic [3:0]                              results_per_advance,
+  // Tile configuration bus, opcode and out fields
+  input  logic [TILE_COUNT-1:0]                   cfg_valid,
+  input  logic [CFG_ADDR_WIDTH-1:0]               cfg_addr,
+  input  logic [CTX_OPCODE_WIDTH-1:0]             cfg_opcode,
+  input  logic                                    cfg_out,
   // Strip pipeline
   input  logic                                    stage1_advance,
+  input  logic [SLOT_WIDTH-1:0]                   stage1_slot,
   input  logic                                    stage1_end,
   input  logic                                    stage4_advance,
   input  logic                                    stage4_end,
@@ -156,7 +164,6 @@ module stream_output
   // Packed results, stage 5
   logic [EXIT_COUNT-1:0][DATA_WIDTH-1:0] stage5_results;
   logic [3:0] stage5_count;
-  logic stage5_advance;
   logic stage5_end;
 
   always_ff @(posedge clk) begin
@@ -169,11 +176,9 @@ module stream_output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage5_count <= '0;
-      stage5_advance <= 1'b0;
       stage5_end <= 1'b0;
     end else begin
       stage5_count <= stage4_end ? 4'(STATUS_LANES) : selected_count;
-      stage5_advance <= stage4_advance;
       stage5_end <= stage4_end;
     end
   end
@@ -363,31 +368,134 @@ module stream_output
       m_axis_tvalid <= 1'b0;
   end
 
-  // Credit, counted in results. Each advance reserves one result per enabled
-  // exit when it leaves stage 1, and the unused part comes back in stage 5.
-  // A run end reserves two rows, for its closed partial beat and its status
-  // beat, and gets back what the partial beat did not waste. Every row read
-  // returns eight. The rooms are registered, and take the read of this
-  // cycle as a late select.
+  // Exit writers. For each slot we keep whether the exit's PE has out set and
+  // an opcode other than NOP there, as the configuration bus writes it. A
+  // reset clears them, as it turns every opcode into NOP. The same bits
+  // are then read for the slot of the advance in stage 1.
+  logic word_writes;
+  logic [EXIT_COUNT-1:0] slot_writers;
+  logic [EXIT_COUNT-1:0] slot_enabled;
+  logic [3:0] slot_results;
+
+  assign word_writes = cfg_out && cfg_opcode != OP_NOP;
+
+  for (genvar source = 0; source < EXIT_COUNT; source++) begin : g_writer
+    // W0 to W5 leave PE (0, y) and S0 to S5 leave PE (x, 0)
+    localparam int X = source < 6 ? 0 : source - 6;
+    localparam int Y = source < 6 ? source : 0;
+    localparam int TILE = 3 * (Y / 2) + X / 2;
+    localparam int PE = 2 * (Y % 2) + X % 2;
+
+    logic [CONTEXT_DEPTH-1:0] writes;
+    logic writes_now;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        writes <= '0;
+      end else begin
+        for (int slot = 0; slot < CONTEXT_DEPTH; slot++) begin
+          if (cfg_valid[TILE] && cfg_addr == {CFG_PE_WIDTH'(PE), SLOT_WIDTH'(slot)})
+            writes[slot] <= word_writes;
+        end
+      end
+    end
+
+    always_comb begin
+      writes_now = 1'b0;
+      for (int slot = 0; slot < CONTEXT_DEPTH; slot++) begin
+        if (stage1_slot == SLOT_WIDTH'(slot))
+          writes_now = writes[slot];
+      end
+    end
+
+    assign slot_writers[source] = writes_now;
+  end
+
+  assign slot_enabled = slot_writers & exit_mask;
+  assign slot_results = 4'(ones(slot_enabled[3:0])) + 4'(ones(slot_enabled[7:4])) + 4'(ones(slot_enabled[11:8]));
+
+  // Results of the last four advances, newest first. The exits of an advance
+  // carry the results of the operations that the advance four before it
+  // issued, so entry 3 is what the advance in stage 1 reserves. Entries from
+  // before a run stand for operations that the drain has already emptied.
+  logic history_clk;
+  logic [3:0][3:0] results_history;
+
+  clock_gate u_history_gate (
+    .clk(clk),
+    .enable(stage1_advance || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    if (!rst_n)
+      results_history <= '0;
+    else
+      results_history <= {results_history[2:0], slot_results};
+  end
+
+  // An advance is reserved one cycle after the controller decides it, so the
+  // room must cover the advance before as well. After an advance in stage 1
+  // those are the next two entries down.
+  logic [4:0] threshold_held;
+  logic [4:0] threshold_moved;
+
+  assign threshold_held = 5'(results_history[3]) + 5'(results_history[2]);
+  assign threshold_moved = 5'(results_history[2]) + 5'(results_history[1]);
+
+  // Reservations to stage 4, where the unused part is found
+  logic [3:0] stage1_results;
+  logic [3:0] stage2_results;
+  logic [3:0] stage3_results;
+  logic [3:0] stage4_results;
+  logic [3:0] stage5_unused;
+
+  assign stage1_results = stage1_advance ? results_history[3] : '0;
+
+  always_ff @(posedge clk) begin
+    stage2_results <= stage1_results;
+    stage3_results <= stage2_results;
+    stage4_results <= stage3_results;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stage5_unused <= '0;
+    else
+      stage5_unused <= stage4_advance ? stage4_results - selected_count : '0;
+  end
+
+  // Credit, counted in results. Each advance reserves its results when it
+  // leaves stage 1, and the unused part comes back in stage 5. A run end
+  // reserves two rows, for its closed partial beat and its status beat, and
+  // gets back what the partial beat did not waste. Its room also covers an
+  // advance not yet reserved, at one result per enabled exit. Every row read
+  // returns eight. The rooms are registered, and take the read of this cycle
+  // as a late select.
   logic [CREDIT_WIDTH-1:0] credits;
   logic [CREDIT_WIDTH-1:0] reserved;
   logic [CREDIT_WIDTH-1:0] returned;
   logic [CREDIT_WIDTH-1:0] credits_kept;
   logic [CREDIT_WIDTH-1:0] credits_read;
-  logic [CREDIT_WIDTH-1:0] advance_threshold;
+  logic [4:0] advance_threshold;
+  logic [4:0] advance_threshold_read;
   logic [CREDIT_WIDTH-1:0] end_threshold;
+  logic [CREDIT_WIDTH-1:0] end_threshold_read;
 
-  assign reserved = (stage1_advance ? CREDIT_WIDTH'(results_per_advance) : '0)
-                  + (stage1_end ? CREDIT_WIDTH'(2 * LANES) : '0);
-  assign returned = (stage5_advance ? CREDIT_WIDTH'(results_per_advance - stage5_count) : '0)
+  assign reserved = CREDIT_WIDTH'(stage1_results) + (stage1_end ? CREDIT_WIDTH'(2 * LANES) : '0);
+  assign returned = CREDIT_WIDTH'(stage5_unused)
                   + (stage5_end ? ((fill != '0) ? CREDIT_WIDTH'(fill) : CREDIT_WIDTH'(LANES)) : '0);
   assign credits_kept = credits + returned - reserved;
   assign credits_read = credits_kept + CREDIT_WIDTH'(LANES);
 
-  // An advance is reserved one cycle after the controller decides it, so the
-  // controller must leave room for the advance before as well.
-  assign advance_threshold = CREDIT_WIDTH'(2 * results_per_advance);
+  // A row read adds eight, so the rooms compare the kept credit with
+  // thresholds eight lower in that case. m_axis_tready then only makes the
+  // final select.
+  assign advance_threshold = stage1_advance ? threshold_moved : threshold_held;
+  assign advance_threshold_read = (advance_threshold > 5'(LANES)) ? advance_threshold - 5'(LANES) : '0;
   assign end_threshold = CREDIT_WIDTH'(2 * LANES) + CREDIT_WIDTH'(results_per_advance);
+  assign end_threshold_read = CREDIT_WIDTH'(LANES) + CREDIT_WIDTH'(results_per_advance);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -396,11 +504,11 @@ module stream_output
       room_end <= 1'b0;
     end else if (take_row) begin
       credits <= credits_read;
-      room_advance <= credits_read >= advance_threshold;
-      room_end <= credits_read >= end_threshold;
+      room_advance <= credits_kept >= CREDIT_WIDTH'(advance_threshold_read);
+      room_end <= credits_kept >= end_threshold_read;
     end else begin
       credits <= credits_kept;
-      room_advance <= credits_kept >= advance_threshold;
+      room_advance <= credits_kept >= CREDIT_WIDTH'(advance_threshold);
       room_end <= credits_kept >= end_threshold;
     end
   end
