@@ -134,9 +134,7 @@ SIGNOFF_CHECKS := signoff-shift-power reset-check tile-check-floorplan array-che
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract
-	$(MAKE) array-synth array-floorplan array-place array-cts array-route array-final
-	$(MAKE) array-base-parasitics array-eco array-eco-parasitics array-eco2 array-grid-eco
-	$(MAKE) array-grid-parasitics array-eco4 array-abstract
+	$(MAKE) array-synth array-floorplan array-place array-cts array-route array-final array-abstract
 	failed=""; \
 	signoff run signoff/tile.toml --out $(BUILD)/signoff/tile -j $(NUM_CORES) || failed="$$failed signoff-tile"; \
 	signoff run signoff/array.toml --out $(BUILD)/signoff/array -j $(NUM_CORES) || failed="$$failed signoff-array"; \

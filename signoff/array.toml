@@ -4,13 +4,11 @@ design = "design.json"
 patience = 3
 
 # The tile's views; -D tile_views=... names others, such as early ones.
-# The signed layout is the fourth ECO round's (flow/common/eco.mk), which
-# rerouted the slew nets of the grid ECO's layout, itself after two rounds of
-# the timing ECO on the flow's final database; -D variant=base, eco, eco2,
-# eco_grid or eco3 judges an earlier one.
+# The layout judged is the flow's own (variant base); -D variant=... judges
+# an ECO's.
 [vars]
 tile_views = "build/tile/views"
-variant = "eco4"
+variant = "base"
 
 [files]
 synth = "build/array/results/asap7/array/base/1_2_yosys.v"

@@ -5,10 +5,8 @@ ARRAY_WORK := $(BUILD)/array
 ARRAY_RESULTS := $(call orfs_results,$(ARRAY_WORK),array)
 ARRAY_CORES ?= 8
 # The layout that sign-off and the project's checks judge, in the flow
-# variant ARRAY_VARIANT: the fourth ECO round's (flow/common/eco.mk), which
-# rerouted the slew nets of the grid ECO's layout, itself after two rounds of
-# the timing ECO on the flow's final database
-ARRAY_VARIANT ?= eco4
+# variant ARRAY_VARIANT: the flow's own (base), or an ECO's (flow/common/eco.mk)
+ARRAY_VARIANT ?= base
 ARRAY_SIGNED = $(ARRAY_WORK)/results/asap7/array/$(ARRAY_VARIANT)
 ARRAY_ORFS = $(call orfs,$(ARRAY_CONFIG),$(ARRAY_WORK)) NUM_CORES=$(ARRAY_CORES) $(ARRAY_ARGS)
 ARRAY_FIGURES = $(call stage_figures,$(ARRAY_CONFIG),$(ARRAY_WORK),$(1)) NUM_CORES=$(ARRAY_CORES) $(ARRAY_ARGS)

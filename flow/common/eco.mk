@@ -1,5 +1,10 @@
 # Timing ECO on a level's routed database, included from the project Makefile
 #
+# The array's rounds below (array-eco, array-eco2, array-grid-eco,
+# array-eco3, array-eco4) were made for the layout signed at commit e9941dd
+# and run at that commit; their cell names and boxes belong to it, and make
+# signoff no longer runs them.
+#
 #   make tile-eco | array-eco   repair, reroute and rerun the final stage in
 #                               the flow variant ECO_VARIANT
 #
