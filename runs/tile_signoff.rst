@@ -146,3 +146,46 @@ With the two empty pending rows removed, the whole run on the same database
 Its power and IR figures are for the 5x5 workload only. The power and IR
 drop of continuous shift of random data are not part of this configuration
 and stay open in the pending list.
+
+Rebuild in the frozen outline: SIGNOFF PASS
+-------------------------------------------
+
+The tile's flow now takes its outline from the configuration
+(``TILE_OUTLINE`` = 83.808 x 84.240 um) instead of computing it from the
+cell area, and the floorplan check fails on any other die. The tile was
+built again from RTL on an empty build folder (``make tile-abstract``, 8
+threads, about 60 minutes) and the whole run (``signoff run
+signoff/tile.toml --record``, 4 cores, 14 minutes) closed with:
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The outline is the one the computation gave before, so the layout is the
+same as the tile that the array was last built on (the ``array_open_m6``
+rebuild), and so are its figures. The record in ``runs/signoff.csv`` now
+holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rebuild
+   * - Die
+     - 83.808 x 84.240 um (7,060 um2)
+   * - Setup slack, ``func``, SS / TT / FF
+     - 2.9 / 89.7 / 124.1 ps
+   * - Hold slack, both modes, SS / TT / FF
+     - 25.3 / 14.6 / 8.6 ps
+   * - Clock skew, latency
+     - 40.6 ps, 254.2 ps
+   * - Power in the workload
+     - 6.80 mW
+   * - Static IR drop
+     - 0.079%
+   * - Placed cells, cell area, utilization
+     - 29,993, 4,071 um2, 61.2%
+   * - Wire length
+     - 138,738 um
