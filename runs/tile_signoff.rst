@@ -189,3 +189,14 @@ holds them.
      - 29,993, 4,071 um2, 61.2%
    * - Wire length
      - 138,738 um
+   * - Starting utilization at the floorplan
+     - 57.6%
+
+The project's scripts on the rebuilt tile passed as well:
+
+.. code-block:: text
+
+   hold buffers      2398, 174.8 um2, 4.29% of cell area (limit 8%)
+   SLVT cells        9178, 30.60% of cells (limit 35%)
+   CELL MIX PASS
+   SCAN SHIFT PASS: 4 chains, 1153 shift cycles
