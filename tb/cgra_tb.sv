@@ -15,6 +15,7 @@ module cgra_tb;
   localparam int QUIET_CYCLES = 48;
   localparam int POWER_UP_RESET_CYCLES = 4;
   localparam int FORCED_STALL_CYCLES = 64;
+  localparam int SLOW_SINK_GAP = 8;
   localparam real SCAN_PERIOD_NS = 5.0;
   localparam int SHIFT_CYCLES = 600;
 
@@ -22,7 +23,8 @@ module cgra_tb;
     STALL_NONE,
     STALL_RANDOM,
     STALL_HEAVY,
-    STALL_RESET
+    STALL_RESET,
+    STALL_SLOW_SINK
   } stall_profile_t;
 
   typedef struct packed {
@@ -382,6 +384,14 @@ module cgra_tb;
     if (sink_hold > 0) begin
       sink_hold--;
       return 1'b0;
+    end
+    // The slow sink holds m_axis_tready low for 8 to 11 cycles after each beat
+    // it takes, which keeps the output FIFO nearly full. With a gap of at
+    // least eight, no beat leaves between the last advances of a run and its
+    // status beat.
+    if (profile == STALL_SLOW_SINK) begin
+      sink_hold = SLOW_SINK_GAP + below(4);
+      return 1'b1;
     end
     case (profile)
       STALL_RANDOM, STALL_RESET: if (below(100) < 30) sink_hold = below(8);
@@ -794,6 +804,8 @@ module cgra_tb;
       "backpressure": begin
         profile = STALL_HEAVY;
         play_case(case_name, POWER_UP_RESET_CYCLES);
+        profile = STALL_SLOW_SINK;
+        play_case("full_ring", POWER_UP_RESET_CYCLES);
       end
       "rate": begin
         profile = STALL_NONE;

@@ -413,6 +413,34 @@ def exit_adder():
     return program
 
 
+# Full ring
+# Every exit writes in every cycle, 12 results per advance, while the bench takes one
+# output beat in nine to twelve cycles, so every run ends with the output FIFO nearly
+# full. Each pair starts on a drained FIFO. Its short first run leaves a few beats there,
+# which sets where the last advances of the second run fall between the beats taken.
+# An odd count ends that run on a partial beat.
+
+FULL_RING_PAIRS = ((1, 5), (2, 7), (3, 9), (4, 11), (5, 13), (1, 9), (4, 7), (3, 13), (2, 11), (5, 5))
+
+
+def case_full_ring():
+    rng = random.Random(15)
+    stream = Stream()
+    adder = exit_adder()
+    stream.configure(adder)
+    stream.start(main=True)
+    stream.data(random_rows(rng, adder.iterations))
+
+    for pair in FULL_RING_PAIRS:
+        for position, iterations in enumerate(pair):
+            stream.loop(adder, (iterations, 1, 1, 1))
+            if position == 0:
+                stream.idle(150)
+            stream.start()
+            stream.data(random_rows(rng, iterations))
+    return stream
+
+
 # Rate
 # Each PE of column 0 and row 0 adds an immediate to its entry in slot 0, in stage
 # (x + y) mod 4, and sends the sum out, so PE (0, 0) writes exits W0 and S0. Every
@@ -814,6 +842,7 @@ CASE_BUILDERS = {
     "rate": case_rate,
     "after_scan": case_after_scan,
     "sweep": case_sweep,
+    "full_ring": case_full_ring,
 }
 
 
