@@ -5,18 +5,18 @@ array,bench_macs_per_cycle,32
 array,bench_pixels_per_cycle,8
 array,bench_shift_end_ns,3007.5
 array,bench_shift_start_ns,10
-array,cell_area_um2,4211.67
-array,core_area_um2,88020.3
-array,die_area_um2,89307
+array,cell_area_um2,4325.03
+array,core_area_um2,86771.8
+array,die_area_um2,88049.2
 array,excepted_endpoints,74
 array,exceptions,6
-array,hold_slack_ns,0.012005
+array,hold_slack_ns,-0.003488
 array,period_ns,1
-array,power_mw,66.1191
-array,setup_slack_ns,0.021204
-array,synth_cells,21406
-array,timed_endpoints,24692
-array,wire_length_um,364935
+array,power_mw,66.3952
+array,setup_slack_ns,-0.032344
+array,synth_cells,22331
+array,timed_endpoints,25462
+array,wire_length_um,353434
 tile,bench_kernel_end_ns,363.5
 tile,bench_kernel_start_ns,122.5
 tile,bench_macs_per_cycle,32

@@ -33,17 +33,16 @@ BUMP_PITCH = 50.0
 BUMP_PAD = 16.0
 
 # Top straps. M8 and M9 run in VDD/VSS pairs at a quarter of the bump pitch,
-# placed so that each pad has one strap of either net 3.125 um off its centre,
-# and each strap has a twin of its own net a quarter pitch further on (north
-# on M8, east on M9), which doubles both layers' conductance. With single
-# straps the strip's west end dropped 2.40% of VSS, with twins 1.41% (runs:
-# array_eco_grid). Feed points stay on the first strap of each pair. M7 has a
-# pair every 24 um over the tiles, the widest pitch that keeps the spread
-# along a tile's M6 pins under 0.1%.
+# placed so that each pad has one strap of either net 3.125 um off its centre.
+# The grid ECO on a routed array (flow/array/grid_eco.tcl) adds a twin of
+# each M8 and M9 strap a quarter pitch further on (runs: array_eco_grid);
+# feed points stay on the straps named here. M7 has a pair every 24 um over
+# the tiles, the widest pitch that keeps the spread along a tile's M6 pins
+# under 0.1%.
 STRAPS = {
-    "M7": {"width": 0.544, "pitch": 24.0, "vdd": 6.0, "twin": 0.0},
-    "M8": {"width": 1.6, "pitch": BUMP_PITCH / 4, "vdd": BUMP_PITCH / 2 - BUMP_PITCH / 16, "twin": BUMP_PITCH / 16},
-    "M9": {"width": 1.6, "pitch": BUMP_PITCH / 4, "vdd": BUMP_PITCH / 2 - BUMP_PITCH / 16, "twin": BUMP_PITCH / 16},
+    "M7": {"width": 0.544, "pitch": 24.0, "vdd": 6.0},
+    "M8": {"width": 1.6, "pitch": BUMP_PITCH / 4, "vdd": BUMP_PITCH / 2 - BUMP_PITCH / 16},
+    "M9": {"width": 1.6, "pitch": BUMP_PITCH / 4, "vdd": BUMP_PITCH / 2 - BUMP_PITCH / 16},
 }
 
 TILES = [(row, col) for row in range(3) for col in range(3) if (row, col) != (2, 2)]
@@ -140,7 +139,7 @@ def write_tcl(shape, path):
     lines.append(f"set array_bump_pad {BUMP_PAD}")
     lines.append("set array_straps {")
     for layer, rule in STRAPS.items():
-        lines.append(f"    {layer} {{width {rule['width']} pitch {rule['pitch']} vdd {rule['vdd']} twin {rule['twin']}}}")
+        lines.append(f"    {layer} {{width {rule['width']} pitch {rule['pitch']} vdd {rule['vdd']}}}")
     lines.append("}")
     open(path, "w").write("\n".join(lines) + "\n")
 

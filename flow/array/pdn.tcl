@@ -1,5 +1,9 @@
 # Array power grid: cell rails up to M6 in the strip and channels, M7 over
 # everything, M8 and M9 under the bumps. The tiles join at their M6 pins.
+# A second add_pdn_stripe set on M8 and M9, a quarter pitch on, for the twin
+# straps that the grid ECO (flow/array/grid_eco.tcl) adds on a routed
+# layout, came out of pdngen with no shape and no message, so the grid has
+# single straps.
 
 source $::env(ARRAY_OUTLINE_TCL)
 set core [[ord::get_db_block] getCoreArea]
@@ -11,20 +15,16 @@ add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Top strap sets come from the outline, so the bump feeds land on them, and
-# the twins follow at their own offset
+# Top strap sets come from the outline, so the bump feeds land on them
 proc top_straps {layer origin} {
     upvar array_straps straps
     set rule [dict get $straps $layer]
     set width [dict get $rule width]
     set pitch [dict get $rule pitch]
-    set shifts [expr {[dict get $rule twin] > 0 ? [list 0 [dict get $rule twin]] : 0}]
-    foreach shift $shifts {
-        set start [expr {[dict get $rule vdd] + $shift - $width / 2 - $origin}]
-        set offset [expr {$start - floor($start / $pitch) * $pitch}]
-        add_pdn_stripe -grid top -layer $layer -width $width -pitch $pitch \
-            -spacing [expr {$pitch / 2 - $width}] -offset $offset -starts_with POWER
-    }
+    set start [expr {[dict get $rule vdd] - $width / 2 - $origin}]
+    set offset [expr {$start - floor($start / $pitch) * $pitch}]
+    add_pdn_stripe -grid top -layer $layer -width $width -pitch $pitch \
+        -spacing [expr {$pitch / 2 - $width}] -offset $offset -starts_with POWER
 }
 
 # Core grid. Its M9 straps are the block's supply pins, where the bumps land.
