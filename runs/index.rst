@@ -320,3 +320,35 @@ extraction. Area is the cell area without fill and taps.
      - 
      - 0 route violations, LVS clean, no DRC marker in the windows run
      - 4,212 (top's own cells)
+   * - Tile rebuilt in its frozen outline (``tile_signoff``)
+     - Whole sign-off run: SIGNOFF PASS, 27 checks passed
+     - +2.9
+     - 0.00
+     - +8.6
+     - 
+     - 0 route violations, LVS clean, no DRC marker in the windows run
+     - 4,071
+   * - Array, frozen outline, mended strip RTL (``array_frozen``)
+     - Global route, M8 at no capacity in the router's range
+     - -2.7
+     - 0.00
+     - +10.0
+     - 0
+     - 
+     - 4,325 (top's own cells)
+   * - Array, frozen outline, mended strip RTL
+     - Detailed route, 12 threads, 2 h 21 min, and final stage
+     - -32.3
+     - -0.16
+     - -8.0
+     - 
+     - 44 (router's count after iteration 8)
+     - 4,325 (top's own cells)
+   * - Array, frozen outline, mended strip RTL
+     - Whole sign-off run (sign-off's figures): SIGNOFF FAIL, 21 checks passed; slew over the limit on 15 pins; VSS drop 2.50%
+     - -32.3
+     - -0.16
+     - -3.5
+     - 
+     - 31 route violations, 8 LVS shorts, 4 DRC markers in the windows run
+     - 4,325 (top's own cells)

@@ -12,7 +12,7 @@ configuration arrive on one 128-bit AXI4-Stream and results leave on
 another. Scan shifts on staggered edges: the top and four tiles on the rising
 edge of `scan_clk`, the other four tiles on the falling edge.
 
-![Array at global route](runs/pictures/array_frozen_grt.png)
+![Routed array](runs/pictures/array_frozen.png)
 
 The specification, the interface, the review table and the reference
 workload's mapping are in `doc/`. The run records are in `runs/`.
@@ -20,27 +20,27 @@ workload's mapping are in `doc/`. The run records are in `runs/`.
 ## Targets and results
 
 Tile figures come from the whole sign-off run of the tile rebuilt in its
-frozen outline and the project's scripts on it. The array has been laid out
-again on the current RTL in its frozen outline, and its figures are the
-flow's own estimates at global route until its whole sign-off run is made;
-each row names the run.
+frozen outline and the project's scripts on it. Array figures come from the
+first whole sign-off run of the array laid out again on the current RTL in
+its frozen outline, before any ECO (`array_frozen`), which fails; each row
+names the run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Outline fixed at RTL freeze | tile 83.808 x 84.240 um; array's bounding box 291.168 x 302.400 um | tile 83.808 x 84.240 um (7,060 um2, sign-off's goal passes); array 291.168 x 302.400 um at the floorplan (`make array-check-floorplan`), not yet judged by sign-off | `tile_signoff`, `array_frozen` |
-| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS in sign-off, all corners met; array -2.7 ps at SS at global route (port rst_n into the output beat's clock gate), not signed | `tile_signoff`, `array_frozen` |
-| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps at FF in `func` and `shift`; array +10.0 ps at FF at global route (`func`, flow's estimate) | `tile_signoff`, `array_frozen` |
+| Outline fixed at RTL freeze | tile 83.808 x 84.240 um; array's bounding box 291.168 x 302.400 um | tile 83.808 x 84.240 um (7,060 um2); array 291.168 x 302.400 um (88,049 um2); sign-off's die-area goals pass at both levels | `tile_signoff`, `array_frozen` |
+| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS in sign-off, all corners met; array -32.3 ps at SS on 9 endpoints (input stream's write slot into an entry line), not met | `tile_signoff`, `array_frozen` |
+| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps at FF in `func` and `shift`; array +1.3 ps at FF in `func`, -3.5 ps at FF in `shift` on 2 endpoints (scan_in[15] into u_tile_r1c0), not met | `tile_signoff`, `array_frozen` |
 | Input pixels per cycle at II = 1 | >= 8 | 8.0 | bench `workload` |
 | MACs per cycle at II = 1 | >= 32 | 32.0 (29 reach an output pixel) | bench `workload` |
 | One iteration per II while an iteration's results fit the port | II = 1 to 7 | met at II = 2, 3, 4 and 7 with all twelve exits writing once per iteration, and at II = 1 with eight of twelve writing; missed for bursts, such as 24 results in two consecutive slots at II = 3 (3.33 cycles per iteration, a case run outside the bench) | bench `rate` |
 | Tile static IR drop (workload) | <= 0.5% | 0.079% | `tile_signoff` |
-| Array static IR drop | <= 1.9% | not yet measured on this layout | |
+| Array static IR drop | <= 1.9% | VSS 2.50% at the strip's west end, not met: the grid has single M8 and M9 straps (1.40% with the grid ECO's twins on the last signed layout) | `array_frozen`, `array_eco4` |
 | Shift-mode IR drop | <= 2.4% in total | tile 0.024%; array not yet measured on this layout | `shift_power` |
-| Core-clock skew over all registers | <= 100 ps | array 62.7 ps at SS and 80.7 ps at FF at global route (the flow's estimate, not `make clock-skew`); tile alone 40.6 ps at SS | `array_frozen`, `tile_signoff` |
-| SLVT share | <= 35% of cells | tile 30.60% (`make cell-mix-tile`); array's own cells 21.1% at global route | `tile_signoff`, `array_frozen` |
-| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers); array's own cells 0.4% at global route (166) | `tile_signoff`, `array_frozen` |
+| Core-clock skew over all registers | <= 100 ps | array 62.7 ps at SS and 80.7 ps at FF at global route (the flow's estimate; `make clock-skew` not yet run on this layout); tile alone 40.6 ps at SS | `array_frozen`, `tile_signoff` |
+| SLVT share | <= 35% of cells | tile 30.60%, array's own cells 21.14% (`make cell-mix-tile`, `cell-mix-array`) | `tile_signoff`, `array_frozen` |
+| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers); array's own cells 0.4% (166) | `tile_signoff`, `array_frozen` |
 | Scan chain balance | within 10% | 952 or 953 flops in the tiles' 32 chains, 994 or 995 in the top's five (4.5% apart) | `array_frozen` (`doc/scan_chains.rst`) |
-| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`); array not yet run on this layout | `tile_signoff` |
+| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) and on the routed array's, all 37 chains (`make scan-check-array`) | `tile_signoff`, `array_frozen` |
 | No control output unknown after reset | Icarus, four-state | passes (`make reset-check`) on the current RTL | |
 | Tile starting utilization | 58% | 57.6% at the floorplan | `tile_signoff` |
 | Channels between tiles | <= 10 um | 9.936 and 8.640 um | `array_frozen` (`make array-check-floorplan`) |
@@ -48,7 +48,7 @@ each row names the run.
 | Top's own instances | about 15,000 | 22,323 synthesized, 24,493 placed | `array_frozen` |
 | Tile placed WNS at SS | >= -50 ps | +25.7 ps | `tile_routed` |
 | DRC and LVS, tile | clean | clean | `tile_signoff` |
-| DRC and LVS, array | clean | not yet run on this layout | |
+| DRC and LVS, array | clean | not met: 31 router-rule violations, 8 LVS shorts and 4 DRC markers, all in the strip's input entry delay lines | `array_frozen` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100% and 100%; array 99.3% of lines, 99.2% of branches, 100% of mutants | CI |
 
 The tile's figures come from the RTL of commit 6fb5f72, which later commits
@@ -75,24 +75,26 @@ and the output unit reserved credit for every enabled exit in every advance,
 which missed one iteration per II with ten or more exits. The array was laid
 out again on that RTL in the outline fixed at RTL freeze
 (`runs/array_frozen.rst`). Its global route left no overflow and used 6.9%
-of M7, where the last layout's used 1.1%, at -2.7 ps of setup at SS on one
-path and +10.0 ps of hold at FF. The output unit still misses the rate when
-an iteration's results come in a burst that the 64-result ring cannot
-absorb (the row above). Its detailed route, final stage, whole sign-off run and the
-project's checks on it are still to be made, and `signoff/pending` says so.
-The array's row in `runs/signoff.csv` is still that of the last signed
-layout, which is no longer the design.
+of M7, where the last layout's used 1.1%, and the detailed route took 2 h
+21 min. The first whole sign-off run of that layout, before any ECO, ends
+SIGNOFF FAIL with 21 checks passed: setup -32.3 ps at SS, hold -3.5 ps at
+FF in `shift`, 15 pins over the slew limit, clock slew of 120 ps at TT on
+11 entry-line registers, 31 router-rule violations with 8 LVS shorts in the
+entry delay lines, and 2.50% of VSS drop, since the grid has single M8 and
+M9 straps. Every function check passes, and so do scan shift and the cell
+mix. `signoff/pending` holds a row for each miss. The output unit also
+still misses the rate when an iteration's results come in a burst that the
+64-result ring cannot absorb (the row above).
 
 That last signed layout (commit e9941dd, RTL of commit 0e0835c) had a
 taller strip (291.168 x 306.720 um) and reached sign-off through four ECO
 rounds and a grid ECO on the flow's route (`runs/array_eco4.rst` and the
-records before it). Its lessons are now in the flow: the global router's
-range takes M8 at no capacity, because with the range ending at M7 the
-router took M7 as blocked over the tiles and sent the top's long nets round
-them up the channels (`make array-grt-shelf-probe`), and the grid has the
-twin M8 and M9 straps that the grid ECO added. The ECO rounds' targets stay
-in flow/common/eco.mk and run at commit e9941dd; `make signoff` no longer
-runs them.
+records before it). The global router's range now takes M8 at no capacity
+in the flow itself, because with the range ending at M7 the router took M7
+as blocked over the tiles and sent the top's long nets round them up the
+channels (`make array-grt-shelf-probe`). The ECO rounds' targets stay in
+flow/common/eco.mk and run at commit e9941dd; `make signoff` no longer runs
+them.
 
 The tile's views carry no slew limit on their inputs, so flat timing with
 every tile's netlist is the reference on paths into the tiles; both array
@@ -136,21 +138,14 @@ Other targets:
 | `make signoff` | Every level from a clean checkout to GDS by the flow alone and the array's views (`array-abstract`), a whole `signoff run` at each level, then shift power and IR, the reset simulation, both floorplan checks, scan shift and cell mix at both levels, the chain table's comparison (`scan-table-check`), flat skew and flat timing; every part runs and the target fails if any did |
 | `make array-base-parasitics`, `array-eco`, `array-eco-parasitics`, `array-eco2`, `array-grid-eco`, `array-grid-parasitics`, `array-eco3`, `array-eco4`, `array-grt-shelf-probe`, `array-vt-eco` | The ECO rounds, grid ECO and probes of the last signed layout (flow/common/eco.mk, flow/array/grid_eco.tcl, flow/array/grt_shelf_probe.tcl); they run at commit e9941dd, where the README describes each |
 
-On this machine (15 cores) the tile took 1 h 24 min from RTL to its views
-at 14 threads, the array 30 minutes from synthesis through the clock tree
-and 32 minutes for global route (`runs/array_open_m6.rst`); the array's
-detailed route 2 h 29 min at 13 threads with the clock branches to the
-channels (`runs/array_signoff_channels.rst`; 3 h 53 min without them in
-`runs/array_signoff_m6.rst`, 3 h 25 min and about 4 h 35 min at 14 threads
-in the two earlier builds), its
-final stage 10 minutes, the ECO stage 2 h 31 min at 13 threads (2 h 15
-min of it the incremental detailed route, `runs/array_eco.rst`), its
-second round 2 h 39 min at 12 threads and the grid ECO 5 minutes
-(`runs/array_eco_grid.rst`), the third round 2 h 16 min at 12 threads
-(`runs/array_eco3.rst`), the fourth 2 h 12 min at 12 threads (2 h 4 min
-of it the incremental detailed route, `runs/array_eco4.rst`), and a whole
-sign-off run of the array 36 minutes at `-j 10` (51 to 58 minutes at `-j 8`
-beside the flat checks).
+On this machine (15 cores) the tile took 58 minutes from RTL to its views
+at 8 threads and its whole sign-off run 14 minutes at `-j 4`
+(`runs/tile_signoff.rst`). The array took 26 minutes from synthesis
+through global route at 12 threads, 2 h 24 min for the detailed route and 2
+minutes for the final stage, and its whole sign-off run 18 minutes at `-j
+11` (`runs/array_frozen.rst`). The last signed layout's ECO rounds took
+about 2 h 15 min each at 12 threads, most of it the incremental detailed
+route (`runs/array_eco4.rst`).
 
 Results go to `build/`, which is never committed. The vectors in
 `tests/cases` are generated by `tests/gen_cases.py` from the programs beside
