@@ -19,7 +19,13 @@ brings the flow changes that the last layout's ECO rounds had found:
   had added on the routed layout, from a second stripe set in
   flow/array/pdn.tcl. pdngen made no shape of it and printed nothing (the
   routed layout has 23 VSS stripes on M8 at 12.5 um, a single set), which
-  the IR drop below shows; the second set is taken out again.
+  the IR drop below shows. pdngen keeps only the first stripe set of a
+  layer in a grid (a set with the twin offset alone, or placed first, came
+  out instead of the other). After this layout, flow/array/pdn.tcl builds
+  the twins as one set whose nets repeat (``-nets {VDD VDD VSS VSS}`` at a
+  quarter pitch): on this layout's floorplan database it gave 94 M8 and 91
+  M9 stripe shapes where the single set has 47 and 46, with the first
+  straps where they were. No layout has been built with it yet.
 - Placement density 0.70, above the strip's fill.
 
 The tile was built again from RTL in its frozen outline first and signed

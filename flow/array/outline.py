@@ -34,9 +34,8 @@ BUMP_PAD = 16.0
 
 # Top straps. M8 and M9 run in VDD/VSS pairs at a quarter of the bump pitch,
 # placed so that each pad has one strap of either net 3.125 um off its centre.
-# The grid ECO on a routed array (flow/array/grid_eco.tcl) adds a twin of
-# each M8 and M9 strap a quarter pitch further on (runs: array_eco_grid);
-# feed points stay on the straps named here. M7 has a pair every 24 um over
+# Each M8 and M9 strap has a twin of its own net a quarter pitch further on
+# (flow/array/pdn.tcl); feed points stay on the straps named here. M7 has a pair every 24 um over
 # the tiles, the widest pitch that keeps the spread along a tile's M6 pins
 # under 0.1%.
 STRAPS = {

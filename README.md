@@ -81,7 +81,8 @@ SIGNOFF FAIL with 21 checks passed: setup -32.3 ps at SS, hold -3.5 ps at
 FF in `shift`, 15 pins over the slew limit, clock slew of 120 ps at TT on
 11 entry-line registers, 31 router-rule violations with 8 LVS shorts in the
 entry delay lines, and 2.50% of VSS drop, since the grid has single M8 and
-M9 straps. Every function check passes, and so do scan shift and the cell
+M9 straps (the flow's grid builds the twin straps since this layout; no
+layout has been built with them yet). Every function check passes, and so do scan shift and the cell
 mix. `signoff/pending` holds a row for each miss. The output unit also
 still misses the rate when an iteration's results come in a burst that the
 64-result ring cannot absorb (the row above).
