@@ -216,7 +216,8 @@ Every function check (bench, coverage, mutants, gate simulation,
 equivalence, RTL) passes, and so do the die-area goal (88,049.2 um2) and
 the power (66.40 mW). The levels item failed because the tile's own run
 was made before the strip's RTL changed; the tile's run was made again
-after it (``tile_signoff``).
+after it (``tile_signoff``), and ``signoff run signoff/array.toml --only
+levels`` then passed (1 of 1 items).
 
 .. list-table::
    :header-rows: 1

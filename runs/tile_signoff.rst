@@ -200,3 +200,12 @@ The project's scripts on the rebuilt tile passed as well:
    SLVT cells        9178, 30.60% of cells (limit 35%)
    CELL MIX PASS
    SCAN SHIFT PASS: 4 chains, 1153 shift cycles
+
+The array's ``levels`` check asks that the tile's run be newer than every
+design file, so after the strip's RTL changed the whole tile run was made
+again (``-j 6``, 14 minutes), without ``--record``:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

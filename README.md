@@ -62,9 +62,9 @@ nothing was cut or padded.
 ## Status
 
 The tile is signed off: rebuilt from RTL in its frozen outline, its whole
-`signoff run` gives SIGNOFF PASS with 27 checks passed
-(`runs/tile_signoff.rst`), and the record in `runs/signoff.csv` holds its
-figures.
+`signoff run` gives SIGNOFF PASS with 27 checks passed, and with 28 in a
+second run after the strip's RTL changed, whose record check found every
+figure equal to `runs/signoff.csv` (`runs/tile_signoff.rst`).
 
 The array is not signed off at the current RTL. Four faults in the strip's
 RTL were mended after freeze, each with a bench test that failed before the
@@ -77,7 +77,8 @@ out again on that RTL in the outline fixed at RTL freeze
 (`runs/array_frozen.rst`). Its global route left no overflow and used 6.9%
 of M7, where the last layout's used 1.1%, and the detailed route took 2 h
 21 min. The first whole sign-off run of that layout, before any ECO, ends
-SIGNOFF FAIL with 21 checks passed: setup -32.3 ps at SS, hold -3.5 ps at
+SIGNOFF FAIL with 21 checks passed (its `levels` item passes since the
+tile's second run): setup -32.3 ps at SS, hold -3.5 ps at
 FF in `shift`, 15 pins over the slew limit, clock slew of 120 ps at TT on
 11 entry-line registers, 31 router-rule violations with 8 LVS shorts in the
 entry delay lines, and 2.50% of VSS drop, since the grid has single M8 and
