@@ -255,8 +255,21 @@ On the project's own checks, ``make scan-check-array`` passes (37 chains,
 floorplan check passes on the placed database; run on the final database
 it printed the outline, channels and notch and then OpenROAD aborted
 (``double free or corruption``), twice; ``make signoff`` runs it on the
-placed database. Flat timing, flat skew, shift power and the array's views
-were not run on this layout.
+placed database. Flat timing, shift power and the array's views were not
+run on this layout. Flat skew (``make clock-skew``, 6 threads, with
+sign-off's extraction) fails at every corner:
+
+.. code-block:: text
+
+   CLOCK SKEW FAIL: slow: skew 170.8 ps over 100 ps, from u_stream_input/g_entry[3].u_line/entry[8]$_SDFF_PP0_/CLK at 491.4 to u_tile_r0c1/g_pe[0].u_pe/u_context/g_word[2].opcode_q[2]$_DFF_P_/CLK at 662.2
+   CLOCK SKEW FAIL: fast: skew 116.4 ps over 100 ps, from u_stream_input/g_entry[3].u_line/entry[8]$_SDFF_PP0_/CLK at 292.2 to u_tile_r1c0/g_pe[0].u_pe/u_context/g_word[3].opcode_q[0]$_DFF_P_/CLK at 408.6
+   CLOCK SKEW FAIL: typical: skew 135.3 ps over 100 ps, from u_stream_input/g_entry[3].u_line/entry[8]$_SDFF_PP0_/CLK at 363.4 to u_tile_r1c0/g_pe[0].u_pe/u_context/g_word[2].opcode_q[2]$_DFF_P_/CLK at 498.7
+
+The earliest register is in an entry delay line, the same registers whose
+clock slew is over the limit at TT; the flow's own estimate at global
+route was 62.7 ps at SS, so the entry lines' gated clock branches were
+changed most by the routed wires. They need the ECO round's attention as
+well.
 
 What is left is the work that the last layout needed too: an ECO round
 (slew, setup and hold repair, the entry lines' clock slew, the leftover

@@ -36,7 +36,7 @@ names the run.
 | Tile static IR drop (workload) | <= 0.5% | 0.079% | `tile_signoff` |
 | Array static IR drop | <= 1.9% | VSS 2.50% at the strip's west end, not met: the grid has single M8 and M9 straps (1.40% with the grid ECO's twins on the last signed layout) | `array_frozen`, `array_eco4` |
 | Shift-mode IR drop | <= 2.4% in total | tile 0.024%; array not yet measured on this layout | `shift_power` |
-| Core-clock skew over all registers | <= 100 ps | array 62.7 ps at SS and 80.7 ps at FF at global route (the flow's estimate; `make clock-skew` not yet run on this layout); tile alone 40.6 ps at SS | `array_frozen`, `tile_signoff` |
+| Core-clock skew over all registers | <= 100 ps | array 170.8 ps at SS, 116.4 ps at FF, 135.3 ps at TT (`make clock-skew`), not met: the earliest registers are in an entry delay line (62.7 ps at SS in the flow's estimate at global route); tile alone 40.6 ps at SS | `array_frozen`, `tile_signoff` |
 | SLVT share | <= 35% of cells | tile 30.60%, array's own cells 21.14% (`make cell-mix-tile`, `cell-mix-array`) | `tile_signoff`, `array_frozen` |
 | Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers); array's own cells 0.4% (166) | `tile_signoff`, `array_frozen` |
 | Scan chain balance | within 10% | 952 or 953 flops in the tiles' 32 chains, 994 or 995 in the top's five (4.5% apart) | `array_frozen` (`doc/scan_chains.rst`) |
@@ -84,7 +84,8 @@ FF in `shift`, 15 pins over the slew limit, clock slew of 120 ps at TT on
 entry delay lines, and 2.50% of VSS drop, since the grid has single M8 and
 M9 straps (the flow's grid builds the twin straps since this layout; no
 layout has been built with them yet). Every function check passes, and so do scan shift and the cell
-mix. `signoff/pending` holds a row for each miss. The output unit also
+mix. The project's flat skew check fails too (170.8 ps at SS, from an
+entry delay line's register). `signoff/pending` holds a row for each miss. The output unit also
 still misses the rate when an iteration's results come in a burst that the
 64-result ring cannot absorb (the row above).
 
