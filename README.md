@@ -48,7 +48,7 @@ names the run.
 | Top's own instances | about 15,000 | 22,323 synthesized, 24,493 placed | `array_frozen` |
 | Tile placed WNS at SS | >= -50 ps | +25.7 ps | `tile_routed` |
 | DRC and LVS, tile | clean | clean | `tile_signoff` |
-| DRC and LVS, array | clean | not met: 31 router-rule violations, 8 LVS shorts and 4 DRC markers, all in the strip's input entry delay lines | `array_frozen` |
+| DRC and LVS, array | clean | not met: 31 router-rule violations, 8 LVS shorts and 4 DRC markers, all in the strip and most in its input entry delay lines | `array_frozen` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100% and 100%; array 99.3% of lines, 99.2% of branches, 100% of mutants | CI |
 
 The tile's figures come from the RTL of commit 6fb5f72, which later commits
