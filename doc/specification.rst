@@ -294,17 +294,25 @@ FIFO has room for every result that can still arrive. An iteration takes
 exactly one data beat, which is popped in the cycle that issues it and
 follows the controller word to the entries.
 
-The output unit keeps the room of its 64-result FIFO as a credit. The exits
-of an advancing cycle carry the results of the operations of the advancing
-cycle four before it, so each advance reserves one result for every enabled
-exit whose PE has ``out`` set and an opcode other than NOP in that cycle's
-slot, and the part that the exits leave unused comes back once they are
-sampled. The unit learns these bits from the configuration bus as the
-decoder writes the context words. Because an advance is reserved a cycle
-after the controller decides it, the decision also needs room for the
-advance before it. With this credit the nest keeps one iteration per II
-with twelve exits writing once per iteration at every II from 2, and with
-eight exits writing at II = 1, which the bench's ``rate`` run measures.
+The output unit keeps the room of its 128-result FIFO (sixteen beats) as a
+credit. The exits of an advancing cycle carry the results of the operations
+of the advancing cycle four before it, so each advance reserves one result
+for every enabled exit whose PE has ``out`` set and an opcode other than NOP
+in that cycle's slot, and the part that the exits leave unused comes back
+once they are sampled. The unit learns these bits from the configuration bus
+as the decoder writes the context words. Because an advance is reserved a
+cycle after the controller decides it, the decision also needs room for the
+advance before it. A result's credit comes back when its beat leaves the
+FIFO, about six cycles after its advance at the port's full rate. With this
+credit the nest keeps one iteration per II, at every II from 1 to 7, for
+every program whose results per iteration fit in ``8 * II``, as long as the
+output port is never stalled. The FIFO is sized by reasoning for the worst
+such program, 56 results in five consecutive advances at II = 7, which
+holds about 90 results of credit at its peak; the bench's
+``rate`` run measures it for twelve exits writing once per iteration at II
+= 2, 3, 4 and 7, eight exits at II = 1, and several writes per exit and
+iteration (24 results at II = 3, 36 at II = 5, 48 at II = 6 and 7, and 56 at
+II = 7).
 
 After the last iteration is issued, the controller keeps advancing with
 empty stages until every operation has passed E3 and every exit has been

@@ -1,6 +1,6 @@
 // Output stream unit. The exits are registered as they arrive from the tiles,
 // and in every advancing cycle the enabled results with their valid bit set
-// are packed in exit order and appended, lane by lane, to a ring of eight
+// are packed in exit order and appended, lane by lane, to a ring of sixteen
 // beats, which a run closes with its partial beat and the status beat. The
 // loop controller advances only while the ring has credit for every result
 // that can still arrive, and an advance reserves credit only for the exits
@@ -53,7 +53,13 @@ module stream_output
 );
 
   localparam int LANES = 8;
-  localparam int ROW_INDEX_WIDTH = 3;
+  // Sixteen rows: an advance's results hold credit from stage 1 until their
+  // row is read, some six cycles at the port's full rate, on top of the two
+  // advances that the room looks ahead and a partly filled row. Four
+  // advances of twelve results and one of eight at an II of 7 (56 results,
+  // what the port carries in seven cycles) need about 90, and eight rows
+  // stop the controller whenever advances carry more than eight results.
+  localparam int ROW_INDEX_WIDTH = 4;
   localparam int ROWS = 1 << ROW_INDEX_WIDTH;
   localparam int CAPACITY = ROWS * LANES;
   localparam int CREDIT_WIDTH = 8;

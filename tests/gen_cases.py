@@ -452,8 +452,12 @@ RATE_BOUNDS = (120, 240)
 EDGE_PES = sorted({entry_pe(entry) for entry in range(12)})
 
 
-def rate_program(ii, writers):
-    program = assembler.Program(f"rate{ii}")
+def rate_program(ii, writers, slot_writers=None):
+    """Each edge PE adds in slot 0 and sends the sum out when it is one of writers.
+    With slot_writers ({slot: writers}), every slot 0 to II - 1 holds the ADD, and
+    out is set in a slot only for the writers that slot_writers gives it."""
+    name = f"rate{ii}" if slot_writers is None else f"rate{ii}_" + "_".join(str(slot) for slot in slot_writers)
+    program = assembler.Program(name)
     program.ii, program.stages, program.bounds = ii, 4, (RATE_BOUNDS[0], 1, 1, 1)
     program.exit_mask = (1 << 12) - 1
     for entry in range(12):
@@ -461,10 +465,15 @@ def rate_program(ii, writers):
         program.lanes[entry] = entry % 8
         program.delays[entry] = (x + y) % 4
     for x, y in EDGE_PES:
-        fields = dict(opcode=ADD if (x, y) in writers else NOP, src_a=3 if x == 0 else 2, src_b=9, out=1,
-                      stage=(x + y) % 4, imm=0x1111 * (x + 1) + 0x0101 * y)
-        program.fields[(x, y, 0)] = fields
-        program.words[(x, y, 0)] = encode_word(**fields)
+        for slot in (range(ii) if slot_writers is not None else (0,)):
+            if slot_writers is None:
+                opcode, out = ADD if (x, y) in writers else NOP, 1
+            else:
+                opcode, out = ADD, int((x, y) in slot_writers.get(slot, ()))
+            fields = dict(opcode=opcode, src_a=3 if x == 0 else 2, src_b=9, out=out,
+                          stage=(x + y) % 4, imm=0x1111 * (x + 1) + 0x0101 * y + slot)
+            program.fields[(x, y, slot)] = fields
+            program.words[(x, y, slot)] = encode_word(**fields)
     assembler.check(program)
     return program
 
@@ -479,6 +488,16 @@ def case_rate():
     # At II = 1, exits W1 to W5 and S1 to S3 write. PEs (0, 0), (4, 0) and (5, 0) hold
     # a NOP with out set, which writes nothing and so must take no room.
     programs.append(rate_program(1, [pe for pe in EDGE_PES if pe not in ((0, 0), (4, 0), (5, 0))]))
+
+    # Several writes per exit and iteration, so that advances carry twelve results
+    # back to back: 24 results at II = 3 in slots 0 and 1 or 0 and 2, 36 at II = 5,
+    # 48 at II = 6 and 7, and at II = 7 four advances of twelve and one of eight,
+    # 56 results, as many as the port carries in seven cycles.
+    every = {slot: EDGE_PES for slot in range(16)}
+    eight = [pe for pe in EDGE_PES if pe not in ((1, 0), (2, 0), (3, 0), (4, 0))]
+    for ii, slots in ((3, (0, 1)), (3, (0, 2)), (5, (0, 1, 2)), (6, (0, 1, 2, 3)), (7, (0, 1, 2, 3))):
+        programs.append(rate_program(ii, None, {slot: every[slot] for slot in slots}))
+    programs.append(rate_program(7, None, {**{slot: EDGE_PES for slot in range(4)}, 4: eight}))
 
     for program in programs:
         for bound in RATE_BOUNDS:

@@ -32,7 +32,7 @@ names the run.
 | Hold, both modes, SS and FF | >= 0 | tile +8.6 ps at FF in `func` and `shift`; array +1.3 ps at FF in `func`, -3.5 ps at FF in `shift` on 2 endpoints (scan_in[15] into u_tile_r1c0), not met | `tile_signoff`, `array_frozen` |
 | Input pixels per cycle at II = 1 | >= 8 | 8.0 | bench `workload` |
 | MACs per cycle at II = 1 | >= 32 | 32.0 (29 reach an output pixel) | bench `workload` |
-| One iteration per II while an iteration's results fit the port | II = 1 to 7 | met at II = 2, 3, 4 and 7 with all twelve exits writing once per iteration, and at II = 1 with eight of twelve writing; missed for bursts, such as 24 results in two consecutive slots at II = 3 (3.33 cycles per iteration, a case run outside the bench) | bench `rate` |
+| One iteration per II while an iteration's results fit the port | II = 1 to 7 | met at II = 2, 3, 4 and 7 with all twelve exits writing once per iteration, at II = 1 with eight of twelve writing, and with several writes per exit and iteration: 24 results at II = 3 (two slot patterns), 36 at II = 5, 48 at II = 6 and 7, 56 at II = 7 | bench `rate` |
 | Tile static IR drop (workload) | <= 0.5% | 0.079% | `tile_signoff` |
 | Array static IR drop | <= 1.9% | VSS 2.50% at the strip's west end, not met: the grid has single M8 and M9 straps (1.40% with the grid ECO's twins on the last signed layout) | `array_frozen`, `array_eco4` |
 | Shift-mode IR drop | <= 2.4% in total | tile 0.024%; array not yet measured on this layout | `shift_power` |
@@ -85,9 +85,7 @@ entry delay lines, and 2.50% of VSS drop, since the grid has single M8 and
 M9 straps (the flow's grid builds the twin straps since this layout; no
 layout has been built with them yet). Every function check passes, and so do scan shift and the cell
 mix. The project's flat skew check fails too (170.8 ps at SS, from an
-entry delay line's register). `signoff/pending` holds a row for each miss. The output unit also
-still misses the rate when an iteration's results come in a burst that the
-64-result ring cannot absorb (the row above).
+entry delay line's register). `signoff/pending` holds a row for each miss.
 
 That last signed layout (commit e9941dd, RTL of commit 0e0835c) had a
 taller strip (291.168 x 306.720 um) and reached sign-off through four ECO
