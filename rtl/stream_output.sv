@@ -270,11 +270,18 @@ module stream_output
   end
 
   // Row kinds. A row is a full beat unless it was closed short or holds the
-  // status, and it returns to a full beat when it is read.
+  // status. The kind is cleared when the row is next written rather than
+  // when it is read, to keep m_axis_tready off these flags. Credit never
+  // lets a row be written before it is read.
   logic [ROWS-1:0] row_partial;
   logic [ROWS-1:0] row_status;
   logic [ROWS-1:0][2:0] row_lanes;
+  logic [ROWS-1:0] row_written;
   logic take_row;
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_written
+    assign row_written[row] = |cell_write[row];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -283,10 +290,8 @@ module stream_output
       row_partial <= '0;
       row_status <= '0;
     end else begin
-      if (take_row) begin
-        row_partial[read_row[ROW_INDEX_WIDTH-1:0]] <= 1'b0;
-        row_status[read_row[ROW_INDEX_WIDTH-1:0]] <= 1'b0;
-      end
+      row_partial <= row_partial & ~row_written;
+      row_status <= row_status & ~row_written;
       if (stage5_end) begin
         if (fill != '0)
           row_partial[write_row[ROW_INDEX_WIDTH-1:0]] <= 1'b1;
