@@ -547,9 +547,9 @@ Scan
 Every flip-flop is a scan flip-flop (SDFH), swapped in before placement, and
 the chains are stitched by placement order after global placement. Each
 tile has ``TILE_SCAN_CHAINS`` = 4 chains and the top has
-``TOP_SCAN_CHAINS`` = 5. At ``CONTEXT_DEPTH`` = 7 a tile has 3,811
-flip-flops, so its chains are 952 or 953 long, and the top's 4,973 flip-flops
-give chains of 994 or 995, within 5% of the tiles'. Each chain starts and
+``TOP_SCAN_CHAINS`` = 6. At ``CONTEXT_DEPTH`` = 7 a tile has 3,811
+flip-flops, so its chains are 952 or 953 long, and the top's 6,039 flip-flops
+give chains of 1,006 or 1,007, within 6% of the tiles'. Each chain starts and
 ends at array pins and lies within one level and one edge group, so no chain
 needs a lockup latch. The pins of a fall-group chain are timed against the
 falling edge of ``scan_clk``, and the test controller must drive and sample

@@ -9,7 +9,7 @@ package cgra_pkg;
   localparam int CONTEXT_DEPTH = 7;
   localparam int MAX_STAGES = 16;
   localparam int TILE_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 5;
+  localparam int TOP_SCAN_CHAINS = 6;
   localparam int TILE_COUNT = 8;
   localparam int SCAN_CHAINS = TILE_COUNT * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
   localparam int PES_PER_TILE = 4;

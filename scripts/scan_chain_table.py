@@ -10,7 +10,7 @@ from pathlib import Path
 
 TILE_COUNT = 8
 TILE_SCAN_CHAINS = 4
-TOP_SCAN_CHAINS = 5
+TOP_SCAN_CHAINS = 6
 FALL_TILES = {1, 3, 5, 7}
 TILE_NAMES = ["u_tile_r0c0", "u_tile_r0c1", "u_tile_r0c2", "u_tile_r1c0",
               "u_tile_r1c1", "u_tile_r1c2", "u_tile_r2c0", "u_tile_r2c1"]

@@ -8,7 +8,7 @@ module cgra_tb;
   // it checks the port handshake rules around reset, and it prints BENCH PASS
   // as its last line only when every check has held.
 
-  localparam int SCAN_CHAINS = 37;
+  localparam int SCAN_CHAINS = 38;
   localparam int MAX_BEATS = 32768;
   localparam longint WATCHDOG_CYCLES = 4000;
   localparam longint RUN_LIMIT_CYCLES = 2_000_000;

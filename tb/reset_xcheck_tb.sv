@@ -3,7 +3,7 @@
 
 module reset_xcheck_tb;
 
-  localparam int SCAN_CHAINS = 37;
+  localparam int SCAN_CHAINS = 38;
   localparam real CLK_PERIOD = 1.0;
   localparam real SCAN_PERIOD = 5.0;
 
