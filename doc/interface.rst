@@ -258,7 +258,8 @@ cycles after the loop controller produces it.
      - Context slot to execute, ``0`` to ``II - 1``
    * - 21:6
      - ``stage_valid``
-     - Bit ``s`` set when the iteration now in stage ``s`` is valid
+     - Bit ``s`` set when the iteration now in stage ``s`` exists and ``s``
+       is below the configured number of stages
    * - 25:22
      - ``first``
      - Loop ``L`` of the newest iteration is at its first value (``i_L == 0``)

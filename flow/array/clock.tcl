@@ -181,6 +181,8 @@ proc array_clock_detach {} {
 # pad the builder's.
 set ::array_channel_stretch 30.0
 set ::array_channel_leaf_pins 12
+# Registers behind one buffer of a clock gate in the channels
+set ::array_gate_leaf_pins 6
 
 # Pin names for get_pins: it reads a single name as a list, which drops the
 # backslashes before brackets, so a list of database names loses them here
@@ -218,30 +220,42 @@ proc array_clock_channels {} {
 
     # The builder no longer reaches the clock gates among them, and a gate
     # driving its 16 or 17 registers alone gave them a 219 ps clock slew at
-    # slow after the tree (limit 60 ps), so each gate gets a buffer at its
-    # registers' centre
+    # slow after the tree (limit 60 ps). One buffer at the registers' centre
+    # left 120 ps at typical on the registers of an entry line that the
+    # placer had spread along 40 um of the channel (runs: array_frozen), so a
+    # gate's registers, in order along the channel, get a buffer for every
+    # few of them at their own centre.
     set gates 0
+    set gate_buffers 0
     dict for {pin place} $::array_channel_pins {
         set inst [[$block findITerm $pin] getInst]
         if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm GCLK] getNet]
         if {$net eq "NULL"} continue
-        set loads {}
-        set sum_x 0.0
-        set sum_y 0.0
+        set placed {}
         foreach term [$net getITerms] {
             if {![$term isInputSignal]} continue
-            lappend loads [$term getName]
-            lassign [array_location [$term getInst]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+            lappend placed [list [$term getName] {*}[array_location [$term getInst]]]
         }
-        if {![llength $loads]} continue
+        if {![llength $placed]} continue
         incr gates
-        array_buffer_loads $loads $::array_trunk_cell [expr {$sum_x / [llength $loads]}] \
-            [expr {$sum_y / [llength $loads]}] channel_gate_clock_$gates
+        set placed [lsort -real -index 1 $placed]
+        set chunks [expr {int(ceil([llength $placed] / double($::array_gate_leaf_pins)))}]
+        set size [expr {int(ceil([llength $placed] / double($chunks)))}]
+        for {set first 0} {$first < [llength $placed]} {incr first $size} {
+            set chunk [lrange $placed $first [expr {$first + $size - 1}]]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach item $chunk {
+                set sum_x [expr {$sum_x + [lindex $item 1]}]
+                set sum_y [expr {$sum_y + [lindex $item 2]}]
+            }
+            incr gate_buffers
+            array_buffer_loads [lmap item $chunk { lindex $item 0 }] $::array_trunk_cell \
+                [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}] channel_gate_clock_${gates}_$first
+        }
     }
-    puts "clock: $gates clock gates in the channels buffered"
+    puts "clock: $gate_buffers buffers behind the $gates clock gates in the channels"
 
     # A leaf buffer for every few pins of a stretch, in order along it: with
     # 48 on one, its registers went onto one pad in the strip's balance and

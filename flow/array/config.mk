@@ -63,8 +63,11 @@ export PDN_TCL = $(ARRAY_FLOW)/pdn.tcl
 # the bins overflowed. The target density must stay above the strip's fill:
 # with the depth-7 tile and the 23.76 um strip (61% full) the placer
 # diverged at 0.5 and 0.6 (wire length from 0.23 m to 6 m) and converged at
-# 0.7.
-export PLACE_DENSITY ?= 0.70
+# 0.7. With the output unit's 128-result FIFO (67% full) it diverged at
+# 0.70 with no snapshot to go back to, and at 0.75 and 0.80 it went back to
+# its snapshot at overflow 0.20 and 0.19; 0.80 left setup +85.1 ps at SS
+# after placement where 0.75 left +9.7 ps (runs: array_rate).
+export PLACE_DENSITY ?= 0.80
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
@@ -74,11 +77,18 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # global route and -96.2 ps at sign-off in that build.
 export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 20
+# Hold: the frozen outline's first layout left -3.5 ps at FF in shift after
+# the detailed route (scan_in[15] to u_tile_r1c0/scan_in[3]) with the
+# kit's 10 ps margin at global route (runs: array_frozen).
+export HOLD_SLACK_MARGIN = 15
 
-# Scan: the tiles' 32 chains come first, the top's own five follow them
+# Scan: the tiles' 32 chains come first, the top's own six follow them. Six
+# keep the top's 6,039 flip-flops within 10% of the tiles' 953-long chains
+# (five made them 1,208 long).
 export TILE_SCAN_CHAIN_TOTAL = 32
-export TOP_SCAN_CHAINS = 5
+export TOP_SCAN_CHAINS = 6
 export POST_GLOBAL_PLACE_TCL = $(ARRAY_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(ARRAY_FLOW)/pre_dpl.tcl
 export TOP_SCAN_REPORT = $(WORK_HOME)/scan_chains.txt
 
 # Clock: the tree builder does the strip, the tiles get trunks of their own.
