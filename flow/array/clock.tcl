@@ -935,6 +935,14 @@ proc array_clock_regrt {} {
         foreach {node count} $plan { incr added $count }
         puts "clock: round $round, $added pads before [dict size $plan] cells, [llength $removals] pads taken out, [dict size $tiles] tiles changed"
         if {!$added && ![llength $removals] && ![dict size $tiles]} break
+        # A round that only took pads out (three, and four tiles' trunks
+        # changed) ended in EST-0104 (inconsistent parasitics state) after
+        # its incremental route (runs: array_rate), so such a round is left
+        # out and the pads stay as the round before put them.
+        if {!$added} {
+            puts "clock: round $round adds no pad and is left out"
+            break
+        }
 
         # insert_buffer legalizes its buffer, which needs the detailed placer set up
         global_route -start_incremental

@@ -7,6 +7,15 @@
 # crossed a tile on M7, which the tile's abstract leaves free (make
 # array-grt-shelf-probe). M8 joins the range at no capacity; the flow's
 # range is set again after the route (flow/array/post_grt.tcl).
+# The tree builder puts a wide-spacing rule on the root net of every gated
+# clock, 628 of them with the output unit's 128-result FIFO. Over the FIFO
+# the router kept 40 overflowed gcells through 30 extra iterations and then
+# dropped the rule net by net, five minutes per net; without the rules it
+# left no overflow after 15 (runs: array_rate). The rules go.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ARRAY_GRT_SHELF_LAYER)
 set_global_routing_layer_adjustment $::env(ARRAY_GRT_SHELF_LAYER) 1.0
 foreach {layer adjustment} $::env(ARRAY_LAYER_ADJUSTMENTS) {
