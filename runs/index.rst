@@ -352,3 +352,43 @@ extraction. Area is the cell area without fill and taps.
      - 
      - 31 route violations, 8 LVS shorts, 4 DRC markers in the windows run
      - 4,325 (top's own cells)
+   * - Array, 128-result output FIFO (``array_rate``)
+     - Placement, density 0.80
+     - +85.0
+     - 0.00
+     - -20.1
+     - 
+     - 
+     - 4,519 (top's own cells)
+   * - Array, 128-result output FIFO
+     - Clock tree
+     - +21.3
+     - 0.00
+     - +3.5
+     - 
+     - 
+     - 5,070 (top's own cells)
+   * - Array, 128-result output FIFO
+     - Global route, the clock nets' wide-spacing rules off; legalization after repair moved cells up to 94 um
+     - -700.0
+     - -11.62
+     - +10.1
+     - 0
+     - 
+     - 5,205 (top's own cells)
+   * - Array, 128-result output FIFO
+     - Detailed route, 14 threads, 1 h 58 min, and final stage (flow's extraction)
+     - +43.6
+     - 0.00
+     - -74.1
+     - 
+     - 3,134 (router's count after iteration 8)
+     - 5,205 (top's own cells)
+   * - Array, 128-result output FIFO
+     - Whole sign-off run (sign-off's figures): SIGNOFF FAIL, 21 checks passed; 532 pins over the slew limit; VDD drop 1.18%, VSS 1.79%
+     - -861.9
+     - -15.91
+     - met
+     - 
+     - 224 LVS shorts; 313 DRC markers in 11 rules in the 186 windows run
+     - 5,205 (top's own cells)

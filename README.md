@@ -12,7 +12,7 @@ configuration arrive on one 128-bit AXI4-Stream and results leave on
 another. Scan shifts on staggered edges: the top and four tiles on the rising
 edge of `scan_clk`, the other four tiles on the falling edge.
 
-![Routed array](runs/pictures/array_frozen.png)
+![Routed array](runs/pictures/array_rate.png)
 
 The specification, the interface, the review table and the reference
 workload's mapping are in `doc/`. The run records are in `runs/`.
@@ -21,42 +21,42 @@ workload's mapping are in `doc/`. The run records are in `runs/`.
 
 Tile figures come from the whole sign-off run of the tile rebuilt in its
 frozen outline and the project's scripts on it. Array figures come from the
-first whole sign-off run of the array laid out again on the current RTL in
-its frozen outline, before any ECO (`array_frozen`), which fails; each row
-names the run.
+whole sign-off run of the array laid out on the current RTL in its frozen
+outline, before any ECO (`array_rate`), which fails; each row names the
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Outline fixed at RTL freeze | tile 83.808 x 84.240 um; array's bounding box 291.168 x 302.400 um | tile 83.808 x 84.240 um (7,060 um2); array 291.168 x 302.400 um (88,049 um2); sign-off's die-area goals pass at both levels | `tile_signoff`, `array_frozen` |
-| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS in sign-off, all corners met; array -32.3 ps at SS on 9 endpoints (input stream's write slot into an entry line), not met | `tile_signoff`, `array_frozen` |
-| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps at FF in `func` and `shift`; array +1.3 ps at FF in `func`, -3.5 ps at FF in `shift` on 2 endpoints (scan_in[15] into u_tile_r1c0), not met | `tile_signoff`, `array_frozen` |
+| Outline fixed at RTL freeze | tile 83.808 x 84.240 um; array's bounding box 291.168 x 302.400 um | tile 83.808 x 84.240 um (7,060 um2); array 291.168 x 302.400 um (88,049 um2); sign-off's die-area goals pass at both levels | `tile_signoff`, `array_rate` |
+| Clock, `func` | 1.0 GHz at SS | tile setup slack +2.9 ps at SS in sign-off, all corners met; array -861.9 ps at SS on 51 endpoints (input stream's write slot into an entry line whose cells the legalization moved up to 94 um), not met | `tile_signoff`, `array_rate` |
+| Hold, both modes, SS and FF | >= 0 | tile +8.6 ps at FF in `func` and `shift`; array +5.2 ps, met | `tile_signoff`, `array_rate` |
 | Input pixels per cycle at II = 1 | >= 8 | 8.0 | bench `workload` |
 | MACs per cycle at II = 1 | >= 32 | 32.0 (29 reach an output pixel) | bench `workload` |
 | One iteration per II while an iteration's results fit the port | II = 1 to 7 | met at II = 2, 3, 4 and 7 with all twelve exits writing once per iteration, at II = 1 with eight of twelve writing, and with several writes per exit and iteration: 24 results at II = 3 (two slot patterns), 36 at II = 5, 48 at II = 6 and 7, 56 at II = 7 | bench `rate` |
 | Tile static IR drop (workload) | <= 0.5% | 0.079% | `tile_signoff` |
-| Array static IR drop | <= 1.9% | VSS 2.50% at the strip's west end, not met: the grid has single M8 and M9 straps (1.40% with the grid ECO's twins on the last signed layout) | `array_frozen`, `array_eco4` |
-| Shift-mode IR drop | <= 2.4% in total | tile 0.024%; array not yet measured on this layout | `shift_power` |
+| Array static IR drop | <= 1.9% | VDD 1.18%, VSS 1.79%, with the flow's twin M8 and M9 straps | `array_rate` |
+| Shift-mode IR drop | <= 2.4% in total | tile 0.024%; array VDD 1.00%, VSS 1.15% at 66.0 mW (`make signoff-shift-power`'s array run) | `shift_power`, `array_rate` |
 | Core-clock skew over all registers | <= 100 ps | array 170.8 ps at SS, 116.4 ps at FF, 135.3 ps at TT (`make clock-skew`), not met: the earliest registers are in an entry delay line (62.7 ps at SS in the flow's estimate at global route); tile alone 40.6 ps at SS | `array_frozen`, `tile_signoff` |
-| SLVT share | <= 35% of cells | tile 30.60%, array's own cells 21.14% (`make cell-mix-tile`, `cell-mix-array`) | `tile_signoff`, `array_frozen` |
-| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers); array's own cells 0.4% (166) | `tile_signoff`, `array_frozen` |
-| Scan chain balance | within 10% | 952 or 953 flops in the tiles' 32 chains, 994 or 995 in the top's five (4.5% apart) | `array_frozen` (`doc/scan_chains.rst`) |
+| SLVT share | <= 35% of cells | tile 30.60%, array's own cells 19.61% (`make cell-mix-tile`, `cell-mix-array`) | `tile_signoff`, `array_rate` |
+| Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers); array's own cells 3.40% (1,793) | `tile_signoff`, `array_rate` |
+| Scan chain balance | within 10% | 952 or 953 flops in the tiles' 32 chains, 1,006 or 1,007 in the top's six (5.8% apart) | `array_rate` (`doc/scan_chains.rst`) |
 | Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) and on the routed array's, all 37 chains (`make scan-check-array`) | `tile_signoff`, `array_frozen` |
 | No control output unknown after reset | Icarus, four-state | passes (`make reset-check`) on the current RTL | |
 | Tile starting utilization | 58% | 57.6% at the floorplan | `tile_signoff` |
-| Channels between tiles | <= 10 um | 9.936 and 8.640 um | `array_frozen` (`make array-check-floorplan`) |
+| Channels between tiles | <= 10 um | 9.936 and 8.640 um | `array_rate` (`make array-check-floorplan`) |
 | Placed instances per tile | about 26,000 | 25,709 at placement, 28,768 routed | `tile_routed` |
-| Top's own instances | about 15,000 | 22,323 synthesized, 24,493 placed | `array_frozen` |
+| Top's own instances | about 15,000 | 26,284 synthesized, 28,402 placed | `array_rate` |
 | Tile placed WNS at SS | >= -50 ps | +25.7 ps | `tile_routed` |
 | DRC and LVS, tile | clean | clean | `tile_signoff` |
-| DRC and LVS, array | clean | not met: 31 router-rule violations, 8 LVS shorts and 4 DRC markers, all in the strip and most in its input entry delay lines | `array_frozen` |
+| DRC and LVS, array | clean | not met: 3,134 route violations by the router, 224 LVS shorts and 313 DRC markers in the windows run, nearly all in the strip and most over the output unit | `array_rate` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100% and 100%; array 99.3% of lines, 99.2% of branches, 100% of mutants | CI |
 
 The tile's figures come from the RTL of commit 6fb5f72, which later commits
-leave unchanged, and the array's from the RTL of commit a482754.
+leave unchanged in function, and the array's from the RTL of commit f7fbea6.
 `CONTEXT_DEPTH` is 7, chosen from two trial placements to come nearest
 26,000 placed cells per tile (`runs/tile_context_depth.rst`). The top's own
-logic is about 49% over its planned size, mainly from the entry delay lines
-and the output ring that the 5x5 mapping and full-rate packing need;
+logic is about 75% over its planned size, mainly from the entry delay lines
+and the output FIFO that the 5x5 mapping and full-rate packing need;
 nothing was cut or padded.
 
 ## Status
@@ -71,21 +71,25 @@ RTL were mended after freeze, each with a bench test that failed before the
 mend: an operation at or past the configured stage count was executed, a
 loop packet's first beat took effect before its good last beat, a start
 packet after a packet that lost its `tlast` was swallowed by the discard,
-and the output unit reserved credit for every enabled exit in every advance,
-which missed one iteration per II with ten or more exits. The array was laid
-out again on that RTL in the outline fixed at RTL freeze
-(`runs/array_frozen.rst`). Its global route left no overflow and used 6.9%
-of M7, where the last layout's used 1.1%, and the detailed route took 2 h
-21 min. The first whole sign-off run of that layout, before any ECO, ends
-SIGNOFF FAIL with 21 checks passed (its `levels` item passes since the
-tile's second run): setup -32.3 ps at SS, hold -3.5 ps at
-FF in `shift`, 15 pins over the slew limit, clock slew of 120 ps at TT on
-11 entry-line registers, 31 router-rule violations with 8 LVS shorts in the
-entry delay lines, and 2.50% of VSS drop, since the grid has single M8 and
-M9 straps (the flow's grid builds the twin straps since this layout; no
-layout has been built with them yet). Every function check passes, and so do scan shift and the cell
-mix. The project's flat skew check fails too (170.8 ps at SS, from an
-entry delay line's register). `signoff/pending` holds a row for each miss.
+and the output unit reserved credit for exits that never write. A fifth
+change doubled the output unit's FIFO to 128 results, since with exits
+writing several times per iteration the 64-result FIFO missed one iteration
+per II (the bench's `rate` run failed 4 of its 11 programs before it). The
+top then has 6,039 flip-flops in six chains.
+
+The array was laid out on this RTL in the outline fixed at RTL freeze
+(`runs/array_rate.rst`), with the flow's twin M8 and M9 straps. The strip's
+rows were 75% full after the clock tree, against 62% in the layout before
+(`runs/array_frozen.rst`), and the layout does not close: the legalization
+after setup repair at global route moved entry-line cells by up to 94 um,
+and the detailed route left 3,134 violations, 2,351 of them over the output
+unit. Its whole sign-off run, before any ECO, ends SIGNOFF FAIL with 21
+checks passed: setup -861.9 ps at SS, 532 pins over the slew limit, clock
+slew of 196 ps at TT on 21 entry-line registers, 224 LVS shorts and 313
+DRC markers in the windows run, while hold, the grid, IR drop (VSS 1.79%
+with the twin straps), power and every function check pass. Its `levels`
+item failed only because the tile's record predates the package change
+that the tile shares. `signoff/pending` holds a row for each miss.
 
 That last signed layout (commit e9941dd, RTL of commit 0e0835c) had a
 taller strip (291.168 x 306.720 um) and reached sign-off through four ECO
@@ -103,7 +107,7 @@ SDCs set a 320 ps limit on every pin, and flat timing checks max slew on
 every pin of the flat design.
 
 The RTL was frozen at commit 0e0835c and changed after it only for the four
-faults above. The frozen tile is 83.808 x 84.240 um (7,060 um2) and the
+faults and the output FIFO above. The frozen tile is 83.808 x 84.240 um (7,060 um2) and the
 array's bounding box 291.168 x 302.400 um (88,049 um2, 79,342 um2 without
 the notch), derived in the specification's Floorplan section; both
 floorplan checks fail on any other die. Coverage is part of the test
