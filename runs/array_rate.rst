@@ -269,8 +269,10 @@ layout: the IR item passes, and its pending row is removed. Seven
 V7.AUX.1 markers at (98.5, 292.2) um lie in the grid near the north edge
 and were not looked into. The other DRC markers lie over the output unit
 (x = 213 to 240 um). ``levels`` fails because the tile's record predates
-the package change (six top chains), which the tile shares; the tile's
-whole run was started again on this RTL.
+the package change (six top chains), which the tile shares. The tile's
+whole run on this RTL then gave ``SIGNOFF PASS tile: 28 passed`` with its
+record equal, and ``signoff run signoff/array.toml --only levels`` passes
+on it.
 
 The chain file that the scan checks read (``build/array/scan_chains.txt``)
 is written by every placement in the build folder, whatever its flow
@@ -283,8 +285,20 @@ Shift power and IR of this layout (``signoff run signoff/array_shift.toml
 --only power,ir``): 65.97 mW, and a drop of 1.00% on VDD and 1.15% on VSS,
 within the shift-mode limit of 2.4%.
 
-Not run on this layout: flat timing and the array's views (``make
-flat-timing``, ``make array-abstract``).
+The project's own checks on this layout: scan shift through all 38 chains
+passes (``make scan-check-array``, 1,207 shift cycles), and so does the
+cell mix (19.61% SLVT; hold buffers 3.40% of the top's cell area). Flat
+skew (``make clock-skew``) fails at SS and FF:
+
+.. code-block:: text
+
+   | slow | 36527 | 587.8 | u_tile_r2c1/g_pe[1].u_pe/forward[14]$_SDFF_PP0_/CLK | 699.1 | u_stream_output/g_row[12].g_lane[5].cell_q[15]$_DFF_P_/CLK | 111.4 | 115.6 | 0 |
+   | fast | 36527 | 330.3 | u_stream_input/g_entry[5].u_line/entry[1]$_SDFF_PP0_/CLK | 432.2 | u_tile_r2c0/g_pe[0].u_pe/u_context/g_word[3].opcode_q[0]$_DFF_P_/CLK | 101.9 | 108.8 | 0 |
+   | typical | 36527 | 432.8 | u_stream_input/g_entry[5].u_line/entry[1]$_SDFF_PP0_/CLK | 522.9 | u_tile_r2c0/g_pe[0].u_pe/u_context/g_word[2].opcode_q[2]$_DFF_P_/CLK | 90.1 | 97.0 | 0 |
+
+It was 170.8 ps at SS on the last layout. Not run on this layout: flat
+timing and the array's views (``make flat-timing``, ``make
+array-abstract``).
 
 Next
 ----

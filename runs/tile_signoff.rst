@@ -209,3 +209,11 @@ again (``-j 6``, 14 minutes), without ``--record``:
 
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Run on the RTL with the 128-result output FIFO
+----------------------------------------------
+
+The package change that gives the top six scan chains is shared by the
+tile, so its whole run was repeated on that RTL (``signoff run
+signoff/tile.toml``, 8 cores): ``SIGNOFF PASS tile: 28 passed``, with the
+record check passing on all 20 figures.

@@ -36,11 +36,11 @@ run.
 | Tile static IR drop (workload) | <= 0.5% | 0.079% | `tile_signoff` |
 | Array static IR drop | <= 1.9% | VDD 1.18%, VSS 1.79%, with the flow's twin M8 and M9 straps | `array_rate` |
 | Shift-mode IR drop | <= 2.4% in total | tile 0.024%; array VDD 1.00%, VSS 1.15% at 66.0 mW (`make signoff-shift-power`'s array run) | `shift_power`, `array_rate` |
-| Core-clock skew over all registers | <= 100 ps | array 170.8 ps at SS, 116.4 ps at FF, 135.3 ps at TT (`make clock-skew`), not met: the earliest registers are in an entry delay line (62.7 ps at SS in the flow's estimate at global route); tile alone 40.6 ps at SS | `array_frozen`, `tile_signoff` |
+| Core-clock skew over all registers | <= 100 ps | array 111.4 ps at SS, 101.9 ps at FF, 90.1 ps at TT (`make clock-skew`), not met: from a tile register to an output FIFO register at SS, from an entry line's register to a tile register at FF; tile alone 40.6 ps at SS | `array_rate`, `tile_signoff` |
 | SLVT share | <= 35% of cells | tile 30.60%, array's own cells 19.61% (`make cell-mix-tile`, `cell-mix-array`) | `tile_signoff`, `array_rate` |
 | Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers); array's own cells 3.40% (1,793) | `tile_signoff`, `array_rate` |
 | Scan chain balance | within 10% | 952 or 953 flops in the tiles' 32 chains, 1,006 or 1,007 in the top's six (5.8% apart) | `array_rate` (`doc/scan_chains.rst`) |
-| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) and on the routed array's, all 37 chains (`make scan-check-array`) | `tile_signoff`, `array_frozen` |
+| Scan shift through every chain | passes | passes on the routed tile's netlist (`make scan-check-tile`) and on the routed array's, all 38 chains (`make scan-check-array`) | `tile_signoff`, `array_rate` |
 | No control output unknown after reset | Icarus, four-state | passes (`make reset-check`) on the current RTL | |
 | Tile starting utilization | 58% | 57.6% at the floorplan | `tile_signoff` |
 | Channels between tiles | <= 10 um | 9.936 and 8.640 um | `array_rate` (`make array-check-floorplan`) |
@@ -62,9 +62,10 @@ nothing was cut or padded.
 ## Status
 
 The tile is signed off: rebuilt from RTL in its frozen outline, its whole
-`signoff run` gives SIGNOFF PASS with 27 checks passed, and with 28 in a
-second run after the strip's RTL changed, whose record check found every
-figure equal to `runs/signoff.csv` (`runs/tile_signoff.rst`).
+`signoff run` gives SIGNOFF PASS with 27 checks passed, and with 28 in
+later runs after the strip's RTL changed, the last on the current RTL,
+whose record check found every figure equal to `runs/signoff.csv`
+(`runs/tile_signoff.rst`).
 
 The array is not signed off at the current RTL. Four faults in the strip's
 RTL were mended after freeze, each with a bench test that failed before the
@@ -88,8 +89,10 @@ checks passed: setup -861.9 ps at SS, 532 pins over the slew limit, clock
 slew of 196 ps at TT on 21 entry-line registers, 224 LVS shorts and 313
 DRC markers in the windows run, while hold, the grid, IR drop (VSS 1.79%
 with the twin straps), power and every function check pass. Its `levels`
-item failed only because the tile's record predates the package change
-that the tile shares. `signoff/pending` holds a row for each miss.
+item failed only because the tile's record predated the package change
+that the tile shares; the tile's whole run on the current RTL then gave
+SIGNOFF PASS with 28 checks and its record equal, and `levels` alone
+passes on it. `signoff/pending` holds a row for each miss.
 
 That last signed layout (commit e9941dd, RTL of commit 0e0835c) had a
 taller strip (291.168 x 306.720 um) and reached sign-off through four ECO
