@@ -148,10 +148,10 @@ Other targets:
 
 On this machine (15 cores) the tile took 58 minutes from RTL to its views
 at 8 threads and its whole sign-off run 14 minutes at `-j 4`
-(`runs/tile_signoff.rst`). On the current RTL the array took about 6
+(`runs/tile_signoff.rst`). On the current RTL the array took about 9
 minutes from synthesis through placement at 8 threads, 7 minutes for the
 clock tree and 25 minutes for the global route at 12 threads, 1 h 58 min
-for the detailed route at 14 threads and about 15 minutes for the final
+for the detailed route at 14 threads and about 10 minutes for the final
 stage, and its whole sign-off run 26 minutes at `-j 10`
 (`runs/array_rate.rst`). The last signed layout's ECO rounds took
 about 2 h 15 min each at 12 threads, most of it the incremental detailed
