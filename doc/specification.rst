@@ -365,12 +365,10 @@ of the input stream its own clock gate. From freeze on, an RTL change needs a
 reason from a sign-off report, a row of the design review or a failing test,
 and the coverage of the benches is part of the test command (90% of lines
 and branches at each level). The frozen outlines follow from the tile's 58%
-starting utilization, as derived under Floorplan below. After freeze the
-strip was made two grid steps taller, from 23.76 to 28.08 um, because the
-top's own cells came to 4,318 um2 against the 3,700 um2 that it was sized
-for; that raised the array's bounding box from 291.168 x 302.400 um
-(88,049 um2, 79,342 um2 without the notch) to the figures below. The tile's
-outline is unchanged.
+starting utilization, as derived under Floorplan below. The top's own
+cells grew after freeze, past the 3,700 um2 that the strip was sized for;
+the array keeps the frozen outline, and the side margins beside the tiles
+hold rows for the top's cells as well as the strip (Floorplan, Array).
 
 .. list-table::
    :header-rows: 1
@@ -385,12 +383,12 @@ outline is unchanged.
      - 7,060 um2
    * - Array bounding box (``cgra_array``)
      - 291.168 um
-     - 306.720 um
-     - 89,307 um2
+     - 302.400 um
+     - 88,049 um2
    * - Array outline, bounding box less the notch
      -
      -
-     - 80,600 um2
+     - 79,342 um2
 
 Floorplan
 ---------
@@ -426,13 +424,14 @@ between columns and 8.640 um between rows. A margin of the same width stays
 inside the outline along every tile edge that faces the outline, the notch
 faces included, so the top can drive the tied-off mesh inputs there.
 
-The strip holds the top's own cells. It was sized for about 3,700 um2 after
-placement and the clock tree at about 60%, 23.76 um high; the cells came to
-4,318 um2 at global route (61% of that strip), so it is 28.08 um high, for
-about 51%. Its units lie
-from west to east in the order of the data flow: stream input, configuration
-decoder and loop controller, stream output. The clock muxes sit at the
-middle beside ``clk`` and ``scan_clk``.
+The strip holds the top's own cells, 23.76 um high, the height fixed at
+RTL freeze. Its units lie from west to east in the order of the data flow:
+stream input, configuration decoder and loop controller, stream output. The
+clock muxes sit at the middle beside ``clk`` and ``scan_clk``. The west and
+east margins beside the tiles have rows too, so that logic serving a tile's
+outward edge, such as the input stream's entry lines beside the west
+column's entry pins, can sit next to it rather than in the strip. The
+vertical channels between tile columns have no rows and carry only wires.
 
 .. list-table::
    :header-rows: 1
@@ -448,13 +447,13 @@ middle beside ``clk`` and ``scan_clk``.
      - 291.168 um
    * - Bounding box height
      - strip, three tiles, two channels, north margin
-     - 306.720 um
+     - 302.400 um
    * - Notch
      - the northeast tile site and the channels beyond it
      - 93.744 x 92.880 um
    * - Outline area
      - bounding box less the notch
-     - 80,600 um2
+     - 79,342 um2
 
 The input stream pins are on the west edge beside the strip and the bottom
 tile row, and the output stream, scan, clock, reset and test pins are on the

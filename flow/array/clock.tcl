@@ -184,6 +184,28 @@ set ::array_channel_leaf_pins 12
 # Registers behind one buffer of a clock gate in the channels
 set ::array_gate_leaf_pins 6
 
+# The stretch of a cell at (x, y) um: 30 um of its channel, or 30 um of the
+# side margin's height when it lies in the west or east margin beside the
+# tiles, so that a leaf never joins cells of a margin with others far along
+# a channel
+proc array_channel_stretch_of {x y} {
+    set west [lindex [dict get $::array_sites u_tile_r0c0] 0]
+    set east [expr {[lindex [dict get $::array_sites u_tile_r0c2] 0] + $::array_tile_w}]
+    if {$x < $west} { return w[expr {int($y / $::array_channel_stretch)}] }
+    if {$x > $east} { return e[expr {int($y / $::array_channel_stretch)}] }
+    return [expr {int($x / $::array_channel_stretch)}]
+}
+
+# Items {name x y} in order along their longer spread, x along a channel and
+# y up a side margin
+proc array_in_order {placed} {
+    set xs [lmap item $placed { lindex $item 1 }]
+    set ys [lmap item $placed { lindex $item 2 }]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [lsort -real -index [expr {$spread_y > $spread_x ? 2 : 1}] $placed]
+}
+
 # Pin names for get_pins: it reads a single name as a list, which drops the
 # backslashes before brackets, so a list of database names loses them here
 proc array_sta_names {pins} { return [lmap pin $pins { string map {\\ {}} $pin }] }
@@ -212,8 +234,8 @@ proc array_clock_channels {} {
         set root [array_root_of $mux]
         if {$root eq "NULL"} { utl::error FLW 924 "clock: no root buffer at $mux for the cells in the channels" }
         set term [$block findITerm $pin]
-        set x [lindex [array_location [$term getInst]] 0]
-        dict lappend groups [list $mux $band [expr {int($x / $::array_channel_stretch)}]] $pin
+        lassign [array_location [$term getInst]] x y
+        dict lappend groups [list $mux $band [array_channel_stretch_of $x $y]] $pin
         $term connect [[$root findITerm Y] getNet]
     }
     estimate_parasitics -placement
@@ -239,7 +261,7 @@ proc array_clock_channels {} {
         }
         if {![llength $placed]} continue
         incr gates
-        set placed [lsort -real -index 1 $placed]
+        set placed [array_in_order $placed]
         set chunks [expr {int(ceil([llength $placed] / double($::array_gate_leaf_pins)))}]
         set size [expr {int(ceil([llength $placed] / double($chunks)))}]
         for {set first 0} {$first < [llength $placed]} {incr first $size} {
@@ -265,7 +287,7 @@ proc array_clock_channels {} {
         lassign $key mux band stretch
         set placed {}
         foreach pin $pins { lappend placed [list $pin {*}[array_location [[$block findITerm $pin] getInst]]] }
-        set placed [lsort -real -index 1 $placed]
+        set placed [array_in_order $placed]
         for {set first 0} {$first < [llength $placed]} {incr first $::array_channel_leaf_pins} {
             set chunk [lrange $placed $first [expr {$first + $::array_channel_leaf_pins - 1}]]
             set sum_x 0.0

@@ -54,20 +54,20 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(ARRAY_FLOW)/tapcell.tcl
+# Rows in the west and east margins beside the tiles (flow/array/tapcell.tcl)
+export ARRAY_MARGIN_ROWS ?= 1
 export PDN_TCL = $(ARRAY_FLOW)/pdn.tcl
 
 # Placement. The placer's own timing-driven buffering stops on the scan_en
 # net, which spans the whole array (RSZ-2008, no step for a wire over the
 # tiles), so repair follows placement. Its routability mode is off too,
 # because it counts the tiles' M1 to M6 as congested and finds over half of
-# the bins overflowed. The target density must stay above the strip's fill:
-# with the depth-7 tile and the 23.76 um strip (61% full) the placer
-# diverged at 0.5 and 0.6 (wire length from 0.23 m to 6 m) and converged at
-# 0.7. With the output unit's 128-result FIFO (67% full) it diverged at
-# 0.70 with no snapshot to go back to, and at 0.75 and 0.80 it went back to
-# its snapshot at overflow 0.20 and 0.19; 0.80 left setup +85.1 ps at SS
-# after placement where 0.75 left +9.7 ps (runs: array_rate).
-export PLACE_DENSITY ?= 0.80
+# the bins overflowed. With rows in the side margins the placer converges
+# at every density tried from 0.60 to 0.80 (it diverged below 0.86 without
+# them); 0.60 spreads the output unit along the strip's east end and up the
+# east margin, and leaves the strip 61% full after global route, where
+# 0.70 left 69% with bins of 24 um up to 81% (runs: array_margins).
+export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
@@ -89,7 +89,9 @@ export TILE_SCAN_CHAIN_TOTAL = 32
 export TOP_SCAN_CHAINS = 6
 export POST_GLOBAL_PLACE_TCL = $(ARRAY_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(ARRAY_FLOW)/pre_dpl.tcl
-export TOP_SCAN_REPORT = $(WORK_HOME)/scan_chains.txt
+# The base flow's chain order in scan_chains.txt, a trial variant's in its own
+# file, so that a trial never overwrites the order that the checks read
+export TOP_SCAN_REPORT = $(WORK_HOME)/scan_chains$(if $(filter-out base,$(or $(FLOW_VARIANT),base)),_$(FLOW_VARIANT)).txt
 
 # Clock: the tree builder does the strip, the tiles get trunks of their own.
 # Leaf clusters of at most 10 registers within 20 um: with the builder's own
