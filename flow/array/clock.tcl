@@ -314,6 +314,88 @@ proc array_clock_channels {} {
     estimate_parasitics -placement
 }
 
+# Clock gates far from their tree. The tree builder puts a gate's first
+# buffer at the gate's registers, so where those lie far from the gate (the
+# output FIFO's lanes in the east margin, 76 to 96 um from their gates in the
+# strip) the gate, an ICGx1, drove the whole way to it, with 486 ps of slew
+# at SS at sign-off (runs: array_margins). That buffer moves beside the gate
+# and drives the long wire itself.
+set ::array_gate_reach 30.0
+proc array_clock_gate_loads {} {
+    set block [ord::get_db_block]
+    set reach [expr {$::array_gate_reach * [array_dbu]}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} { lappend loads [$term getInst] }
+        }
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        if {[[$load getMaster] isSequential] || [[$load getMaster] isBlock]} continue
+        lassign [$inst getLocation] gate_x gate_y
+        lassign [$load getLocation] load_x load_y
+        if {abs($load_x - $gate_x) + abs($load_y - $gate_y) <= $reach} continue
+        lassign [array_row_near [expr {$gate_x / double([array_dbu])}] [expr {$gate_y / double([array_dbu])}]] x y
+        $load setLocation [expr {round($x * [array_dbu])}] [expr {round($y * [array_dbu])}]
+        incr moved
+    }
+    puts "clock: $moved first buffers of clock gates moved beside their gate"
+}
+
+# Leaves spread too far. The tree builder's clusters keep within 20 um, but a
+# leaf whose registers lie partly in the strip and partly up a side margin
+# ran 90 um of wire, with 125 ps of clock slew at TT (limit 60 ps). A leaf
+# whose registers span more than array_leaf_span um (half the perimeter of
+# their box) gets a buffer for every few of them, in order along their
+# longer spread, at their own centre, as the channels' clock gates do.
+set ::array_leaf_span 40.0
+proc array_clock_leaf_split {} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [regexp {^ICG} [$master getName]]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        dict lappend nets [[$clock getNet] getName] [$clock getName]
+    }
+    set split 0
+    set buffers 0
+    dict for {name pins} $nets {
+        if {[llength $pins] < 2} continue
+        # The registers alone are split off; other loads (the tree builder's
+        # dummy loads) stay on the leaf
+        set placed {}
+        foreach pin $pins { lappend placed [list $pin {*}[array_location [[$block findITerm $pin] getInst]]] }
+        set xs [lmap item $placed { lindex $item 1 }]
+        set ys [lmap item $placed { lindex $item 2 }]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span <= $::array_leaf_span} continue
+        incr split
+        set placed [array_in_order $placed]
+        set chunks [expr {int(ceil([llength $placed] / double($::array_gate_leaf_pins)))}]
+        set size [expr {int(ceil([llength $placed] / double($chunks)))}]
+        for {set first 0} {$first < [llength $placed]} {incr first $size} {
+            set chunk [lrange $placed $first [expr {$first + $size - 1}]]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach item $chunk {
+                set sum_x [expr {$sum_x + [lindex $item 1]}]
+                set sum_y [expr {$sum_y + [lindex $item 2]}]
+            }
+            incr buffers
+            array_buffer_loads [lmap item $chunk { lindex $item 0 }] $::array_trunk_cell \
+                [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}] leaf_split_${split}_$first
+        }
+    }
+    puts "clock: $split leaves over $::array_leaf_span um split by $buffers buffers"
+    estimate_parasitics -placement
+}
+
 # One buffer in front of a pin, at (x, y) um
 proc array_buffer_before {pin cell x y name} {
     insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [array_row_near $x $y] \

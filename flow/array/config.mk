@@ -57,6 +57,7 @@ export TAPCELL_TCL = $(ARRAY_FLOW)/tapcell.tcl
 # Rows in the west and east margins beside the tiles (flow/array/tapcell.tcl)
 export ARRAY_MARGIN_ROWS ?= 1
 export PDN_TCL = $(ARRAY_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(ARRAY_FLOW)/post_pdn.tcl
 
 # Placement. The placer's own timing-driven buffering stops on the scan_en
 # net, which spans the whole array (RSZ-2008, no step for a wire over the
@@ -135,13 +136,9 @@ export PRE_FINAL_REPORT_TCL = $(ARRAY_FLOW)/pre_final_report.tcl
 # Routing: signals up to M7, supply up to M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# The detailed router's iterations on the array take 8 to 39 minutes each
-# at 14 threads (the third build: 23,072 violations after iteration 0, 248
-# after iteration 7 at 2 h 41 min, 140 after iteration 10 at 3 h 5 min).
-# With the cap of 8 the router runs iterations 0 to 8 (nine), so that the
-# final stage and a whole sign-off run were meant to fit in one session;
-# what is left is repaired by the ECO stage or listed at sign-off. With the
-# layer adjustment of 0.10 (the rebuild) iterations 0 to 7 took 4 h 18 min
-# and left 313 violations.
+# The detailed router's iterations 0 to 8. With the strip 77% full after
+# global route they took 1 h 58 min at 14 threads and left 3,134 violations
+# (runs: array_rate); with rows in the side margins (strip 61% full) they
+# took 29 to 31 minutes and left none (runs: array_margins).
 export DETAILED_ROUTE_END_ITERATION = 8
 export ARRAY_BUMPS_TOML = $(PROJECT_ROOT)/signoff/array_bumps.toml

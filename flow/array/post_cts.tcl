@@ -16,6 +16,8 @@ insert_buffer -buffer_cell $::array_root_cell -net [get_nets [[$clock_port getNe
 puts "clock: clk port buffered by $::array_root_cell at ([format %.2f $clock_x], [format %.2f $clock_y]) um"
 
 array_clock_channels
+array_clock_gate_loads
+array_clock_leaf_split
 array_clock_balance
 array_clock_trunks
 foreach tile {u_tile_r0c1 u_tile_r2c0} { array_clock_trace $tile/clk }

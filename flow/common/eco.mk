@@ -12,16 +12,16 @@
 # sign-off's SS.spef, FF.spef and TT.spef); without it the router's estimate
 # is used. ECO_WORK moves the run to another folder. The array's defaults
 # start from its final database with sign-off's extraction of it (make
-# array-base-parasitics), delay the strip's
-# clock by two pads (flow/common/eco.tcl), repair slew, setup and hold, and
-# reroute the route's leftover violations.
+# array-base-parasitics), move the first tree buffer of each clock gate that
+# lies far from its tree beside the gate (flow/common/eco.tcl), repair slew,
+# setup and hold, and reroute the route's leftover violations.
 
 ECO_VARIANT ?= eco
 # The flow variant whose database the ECO starts from (another ECO's, for a
 # second round)
 ECO_SOURCE_VARIANT ?= base
-ECO_HOLD_MARGIN ?= 5
-ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 10
 ECO_THREADS ?= 12
 ECO_SLEW_MARGIN ?= 10
 ECO_DRC_HALO ?= 1.0
@@ -40,9 +40,25 @@ ECO_DRC_REPORT_array ?= $(ARRAY_WORK)/reports/asap7/array/base/5_route_drc.rpt
 # session) would have taken the flat setup slack from the strip into the
 # tiles (+32.2 ps at SS) below zero (runs: array_eco).
 ECO_CLOCK_PADS_tile ?= 0
-ECO_CLOCK_PADS_array ?= 1
+ECO_CLOCK_PADS_array ?= 0
 ECO_CLOCK_PAD_PIN_array ?= strip_clock_pad3*/A
 ECO_CLOCK_PAD_CELL_array ?= BUFx12_ASAP7_75t_L
+# A clock gate's only load (the first buffer of its tree) further than this
+# from the gate, in um, moves beside the gate; empty for none. In the array
+# with rows in the side margins, the output FIFO's lanes 5 and 6 lie in the
+# east margin, 76 to 96 um from their gates in the strip, and sign-off read
+# 486 ps of slew at SS on such a gate's output with an ICGx1 driving that
+# wire to its tree (runs: array_margins).
+ECO_GATE_LOAD_UM_tile ?=
+ECO_GATE_LOAD_UM_array ?= 60
+# Supply vias to remove, as a via name pattern and a size in um: those
+# narrower than it (flow/common/grid_vias.tcl); empty for none. The array's
+# grid as the flow built it had two V7 arrays 18 nm tall where a short M7
+# piece ends inside a twin M8 strap; the flow's grid now leaves them out
+# (flow/array/post_pdn.tcl), and the ECO takes them off a database built
+# before that.
+ECO_GRID_SLIM_VIAS_tile ?=
+ECO_GRID_SLIM_VIAS_array ?= ^via7_8_ 0.05
 # Repeaters along the routes of nets whose loads' slew is above this fraction
 # of ECO_SLEW_LIMIT (flow/common/slew_repeaters.tcl); empty for none
 ECO_SLEW_REPEATERS ?=
@@ -56,7 +72,16 @@ ECO_REROUTE_SLEW ?=
 ECO_GRT_REGIONS ?=
 # A layer above the top routing layer that the global router's range takes
 # in at no capacity (flow/common/eco.tcl); empty for none
-ECO_GRT_SHELF_LAYER ?=
+ECO_GRT_SHELF_LAYER_tile ?=
+ECO_GRT_SHELF_LAYER_array ?= M8
+# The global router's layer adjustments, as LAYER FRACTION pairs; empty for
+# the router's own. The array's are the flow's (ARRAY_LAYER_ADJUSTMENTS in
+# flow/array/config.mk). The first ECO on the array with rows in the side
+# margins ran with neither these nor the shelf layer, and its detailed route
+# ended with 2,648 violations, most of them in the strip's east end and the
+# east margin, where its rerouted clock nets ran (runs: array_margins).
+ECO_GRT_LAYER_ADJUSTMENTS_tile ?=
+ECO_GRT_LAYER_ADJUSTMENTS_array ?= M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10
 # Routing blockages for the ECO's detailed route alone, as LAYER X0 Y0 X1 Y1
 # in um, one after another; they are taken out again before the database is
 # written
@@ -88,10 +113,13 @@ tile-eco array-eco: %-eco:
 		ECO_CLOCK_PADS=$(call eco_setting,ECO_CLOCK_PADS,$*) \
 		'ECO_CLOCK_PAD_PIN=$(call eco_setting,ECO_CLOCK_PAD_PIN,$*)' \
 		ECO_CLOCK_PAD_CELL=$(call eco_setting,ECO_CLOCK_PAD_CELL,$*) \
+		ECO_GATE_LOAD_UM=$(call eco_setting,ECO_GATE_LOAD_UM,$*) \
+		'ECO_GRID_SLIM_VIAS=$(call eco_setting,ECO_GRID_SLIM_VIAS,$*)' \
 		ECO_SLEW_REPEATERS=$(ECO_SLEW_REPEATERS) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
 		'ECO_ROUTE_BLOCKAGES=$(ECO_ROUTE_BLOCKAGES)' \
 		ECO_REROUTE_SLEW=$(ECO_REROUTE_SLEW) 'ECO_GRT_REGIONS=$(ECO_GRT_REGIONS)' \
-		ECO_GRT_SHELF_LAYER=$(ECO_GRT_SHELF_LAYER) \
+		ECO_GRT_SHELF_LAYER=$(call eco_setting,ECO_GRT_SHELF_LAYER,$*) \
+		'ECO_GRT_LAYER_ADJUSTMENTS=$(call eco_setting,ECO_GRT_LAYER_ADJUSTMENTS,$*)' \
 		2>&1 | tee $(call eco_work,$*)/make_eco.log
 	$(call eco_orfs,$*) do-finish do-gds 2>&1 | tee $(call eco_work,$*)/make_eco_final.log
 	$(MAKE) --no-print-directory $*-eco-figures

@@ -2,6 +2,13 @@
 # RESULTS_DIR/5_route.odb and .sdc for the stock final stage. In order:
 #   clock pads     ECO_CLOCK_PADS buffers of ECO_CLOCK_PAD_CELL before the
 #                  pin ECO_CLOCK_PAD_PIN, which delays every register behind it
+#   slim vias      supply vias of the grid that match the pattern of
+#                  ECO_GRID_SLIM_VIAS and are narrower than its size in um
+#                  (flow/common/grid_vias.tcl)
+#   gate loads     a clock gate's only load (the first buffer of its tree)
+#                  that lies over ECO_GATE_LOAD_UM from the gate moves beside
+#                  it, so that the tree's buffer drives the long wire rather
+#                  than the gate
 #   repeaters      on routes whose loads' slew is above ECO_SLEW_REPEATERS
 #                  times ECO_SLEW_LIMIT (flow/common/slew_repeaters.tcl)
 #   slew reroute   the nets whose loads' slew is above ECO_REROUTE_SLEW times
@@ -59,6 +66,16 @@ if {[env_var_exists_and_non_empty ECO_GRT_SHELF_LAYER]} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_GRT_SHELF_LAYER)
     set_global_routing_layer_adjustment $::env(ECO_GRT_SHELF_LAYER) 1.0
     puts "eco global route range $::env(MIN_ROUTING_LAYER)-$::env(ECO_GRT_SHELF_LAYER), no capacity on $::env(ECO_GRT_SHELF_LAYER)"
+}
+
+# The flow's own layer adjustments for the global router, as LAYER FRACTION
+# pairs (ECO_GRT_LAYER_ADJUSTMENTS); without them the incremental route
+# filled the strip's gcells to capacity
+if {[env_var_exists_and_non_empty ECO_GRT_LAYER_ADJUSTMENTS]} {
+    foreach {layer_name adjustment} $::env(ECO_GRT_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer_name $adjustment
+    }
+    puts "eco global route layer adjustments $::env(ECO_GRT_LAYER_ADJUSTMENTS)"
 }
 
 # Capacity cuts for the global router, as LAYER X0 Y0 X1 Y1 ADJUSTMENT
@@ -156,6 +173,39 @@ if {$pads > 0} {
     eco_clock_report clock_pads
 }
 
+# Supply vias thinner than a cut (flow/common/grid_vias.tcl)
+if {[env_var_exists_and_non_empty ECO_GRID_SLIM_VIAS]} {
+    source [file join [file dirname [file normalize [info script]]] grid_vias.tcl]
+    lassign $::env(ECO_GRID_SLIM_VIAS) pattern size
+    puts "eco slim grid vias removed [grid_remove_slim_vias $pattern $size]"
+}
+
+# Clock gates far from their tree: the gate's only load moves beside the
+# gate, to be legalised with the new cells below
+set moved_loads [dict create]
+if {[env_var_exists_and_non_empty ECO_GATE_LOAD_UM]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$::env(ECO_GATE_LOAD_UM) * $dbu}]
+    foreach inst [$block getInsts] {
+        if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+        }
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        if {[[$load getMaster] isSequential] || [$load getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] gate_x gate_y
+        lassign [$load getLocation] load_x load_y
+        if {abs($load_x - $gate_x) + abs($load_y - $gate_y) <= $reach} continue
+        $load setLocation $gate_x $gate_y
+        dict set moved_loads [$load getName] 1
+    }
+    puts "eco gate loads moved [dict size $moved_loads] (over $::env(ECO_GATE_LOAD_UM) um from their clock gate)"
+}
+
 # Repeaters along the routes of nets whose loads' slew is near the limit
 # (flow/common/slew_repeaters.tcl), before repair_design, which reads
 # estimated spans
@@ -246,7 +296,7 @@ foreach inst [$block getInsts] {
         incr added
     } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
         incr resized
-    } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $drc_cells $name]} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $drc_cells $name] && ![dict exists $moved_loads $name]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
