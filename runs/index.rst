@@ -392,3 +392,91 @@ extraction. Area is the cell area without fill and taps.
      - 
      - 224 LVS shorts; 313 DRC markers in 11 rules in the 186 windows run
      - 5,205 (top's own cells)
+   * - Array, rows in the side margins (``array_margins``)
+     - Placement, density 0.60, 3 threads
+     - +68.9
+     - 0.00
+     - -19.7
+     - 
+     - 
+     - 4,550 (top's own cells)
+   * - Array, rows in the side margins, first build
+     - Clock tree, 7 threads
+     - +25.7
+     - 0.00
+     - +12.7
+     - 
+     - 
+     - 5,081 (top's own cells)
+   * - Array, rows in the side margins, first build
+     - Global route, 7 threads
+     - +8.7
+     - 0.00
+     - +15.0
+     - 0
+     - 
+     - 5,155 (top's own cells)
+   * - Array, rows in the side margins, first build
+     - Detailed route, 14 threads, 32 min, and final stage (flow's extraction)
+     - +137.8
+     - 0.00
+     - -69.6
+     - 
+     - 0 (router's count after iteration 8)
+     - 5,155 (top's own cells)
+   * - Array, rows in the side margins, first build
+     - Whole sign-off run (sign-off's figures): SIGNOFF FAIL, 23 checks passed; 84 pins over the slew limit, clock slew 124.7 ps at TT, 7 V7.AUX.1 markers
+     - -10.1
+     - -0.01
+     - -18.0
+     - 
+     - 0 LVS shorts; 7 DRC markers in the 186 windows run
+     - 5,155 (top's own cells)
+   * - Array, rows in the side margins, clock gates' first buffers moved and long leaves split (first try)
+     - Clock tree, 14 threads
+     - +20.6
+     - 0.00
+     - +13.0
+     - 
+     - 
+     - 5,065 (top's own cells)
+   * - Array, rows in the side margins, clock gates' first buffers moved and long leaves split (first try)
+     - Global route, 14 threads
+     - -1.2
+     - 0.00
+     - +14.8
+     - 0
+     - 
+     - 5,121 (top's own cells)
+   * - Array, rows in the side margins, clock gates' first buffers moved and long leaves split
+     - Clock tree, 10 threads
+     - +20.5
+     - 0.00
+     - +13.5
+     - 
+     - 
+     - 5,091 (top's own cells)
+   * - Array, rows in the side margins, clock gates' first buffers moved and long leaves split
+     - Global route, 10 threads
+     - +22.4
+     - 0.00
+     - +15.0
+     - 0
+     - 
+     - 5,144 (top's own cells)
+   * - Array, rows in the side margins, clock gates' first buffers moved and long leaves split
+     - Detailed route, 10 threads, 39 min, and final stage (flow's extraction)
+     - +149.9
+     - 0.00
+     - -73.0
+     - 
+     - 0 (router's count after iteration 8)
+     - 5,144 (top's own cells)
+   * - Array, rows in the side margins, clock gates' first buffers moved and long leaves split
+     - Whole sign-off run (sign-off's figures): SIGNOFF FAIL, 23 checks passed; 26 pins over the slew limit at SS, clock slew 83.3 ps at TT on 10 pins; VDD drop 0.98%, VSS 1.25%
+     - -15.2
+     - -0.02
+     - -1.0
+     - 
+     - no LVS short; no DRC marker in the 186 windows run
+     - 5,144 (top's own cells)

@@ -5,18 +5,18 @@ array,bench_macs_per_cycle,32
 array,bench_pixels_per_cycle,8
 array,bench_shift_end_ns,3007.5
 array,bench_shift_start_ns,10
-array,cell_area_um2,5205
+array,cell_area_um2,5144.2
 array,core_area_um2,86771.8
 array,die_area_um2,88049.2
 array,excepted_endpoints,76
 array,exceptions,6
-array,hold_slack_ns,0.005226
+array,hold_slack_ns,-0.00099
 array,period_ns,1
-array,power_mw,68.3266
-array,setup_slack_ns,-0.861891
+array,power_mw,66.6318
+array,setup_slack_ns,-0.015151
 array,synth_cells,26292
 array,timed_endpoints,29854
-array,wire_length_um,479952
+array,wire_length_um,414587
 tile,bench_kernel_end_ns,363.5
 tile,bench_kernel_start_ns,122.5
 tile,bench_macs_per_cycle,32
