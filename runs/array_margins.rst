@@ -322,3 +322,21 @@ Project checks on the second build:
   of ``cgra_array`` with all 18 ports (361 bits).
 - ``signoff run signoff/array_shift.toml --only power,ir``: 65.7 mW, IR
   drop VDD 1.02%, VSS 1.13%, both pass.
+- ``make clock-skew``: CLOCK SKEW FAIL at SS, 102.5 ps over the 100 ps
+  limit, from u_stream_output/m_axis_tdata[98] (585.3 ps) to a register of
+  u_tile_r1c0 (687.8 ps); 93.1 ps at FF and 95.0 ps at TT pass. The last
+  layout read 111.4, 101.9 and 90.1 ps. The strip's registers now arrive
+  at 585 to 658 ps at SS and the tiles' at 634 to 688 ps; sign-off's own
+  clock_skew_ns is 73.0 ps.
+- ``make flat-timing`` (both netlists, six sessions of about 4 minutes
+  each at 6 threads): FLAT TIMING FAIL, setup -19.2 ps at SS on 4
+  endpoints, the worst from m_axis_tready to u_stream_output/credits[5];
+  hold in shift at FF -1.0 ps as in sign-off; 27 pins over the slew limit
+  at SS and 3 at TT and FF, the same nets as sign-off's. Every other path
+  group meets setup and hold at every corner.
+
+What is left for an ECO round on this database (``make
+array-base-parasitics array-eco``): the setup miss of 15 to 19 ps at the
+output port's credit and read paths, the 1 ps hold miss on a scan input
+into u_tile_r1c0, the 26 slew pins, and the 10 clock pins, for which the
+ECO has no step; none was run in this session.

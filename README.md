@@ -36,7 +36,7 @@ which fails; each row names the run.
 | Tile static IR drop (workload) | <= 0.5% | 0.079% | `tile_signoff` |
 | Array static IR drop | <= 1.9% | VDD 0.98%, VSS 1.25%, with the flow's twin M8 and M9 straps | `array_margins` |
 | Shift-mode IR drop | <= 2.4% in total | tile 0.024%; array VDD 1.02%, VSS 1.13% at 65.7 mW (`make signoff-shift-power`'s array run) | `shift_power`, `array_margins` |
-| Core-clock skew over all registers | <= 100 ps | array 111.4 ps at SS, 101.9 ps at FF, 90.1 ps at TT (`make clock-skew`), not met: from a tile register to an output FIFO register at SS, from an entry line's register to a tile register at FF; tile alone 40.6 ps at SS | `array_rate`, `tile_signoff` |
+| Core-clock skew over all registers | <= 100 ps | array 102.5 ps at SS, not met by 2.5 ps, from an output-stream register in the strip (585.3 ps) to a register of `u_tile_r1c0` (687.8 ps); 93.1 ps at FF and 95.0 ps at TT (`make clock-skew`); tile alone 40.6 ps at SS | `array_margins`, `tile_signoff` |
 | SLVT share | <= 35% of cells | tile 30.60%, array's own cells 19.39% (`make cell-mix-tile`, `cell-mix-array`) | `tile_signoff`, `array_margins` |
 | Hold buffers | < 8% of cell area | tile 4.29% (2,398 buffers); array's own cells 3.13% (1,622) | `tile_signoff`, `array_margins` |
 | Scan chain balance | within 10% | 952 or 953 flops in the tiles' 32 chains, 1,006 or 1,007 in the top's six (5.8% apart) | `array_margins` (`doc/scan_chains.rst`) |
@@ -110,6 +110,13 @@ margin. These are small enough for an ECO round on the routed database
 adjustments and M8 shelf), except the clock slew, which the ECO has no
 step for; no ECO round was run on this layout. `signoff/pending` holds a
 row for each miss.
+
+The project's own checks on this layout: scan shift through all 38 chains,
+the cell mix, the chain table, the floorplan check, the array's views
+(`make array-abstract`) and shift power and IR pass. Flat skew fails at SS
+by 2.5 ps (102.5 ps; 93.1 ps at FF and 95.0 ps at TT pass), and flat timing
+fails with setup -19.2 ps at SS from `m_axis_tready` into the output unit's
+credit counter and the same slew pins as sign-off.
 
 That last signed layout (commit e9941dd, RTL of commit 0e0835c) had a
 taller strip (291.168 x 306.720 um) and reached sign-off through four ECO
